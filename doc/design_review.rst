@@ -151,10 +151,10 @@ These were found by reasoning, unit benches or the mutant runs after the review,
      - Each side freezes its published pointer for five clk_link or three clk_core cycles after its reset or clear. The argument rests on the 75 ns minimum reset pulse, and only an uncommitted unit bench with a slowed clear has shown it.
    * - Truncation by a full buffer cannot be reached from the ports, because the descriptor queue fills first (at most 17 events of 240 records, 4,080 of 4,096).
      - The truncation logic stays as specified and is uncovered by the testbench.
-   * - The voter disagreement counters cannot be moved from the ports, because no port can upset one copy. A mutant that removes the reset of one copy is hidden by the vote.
-     - Listed as uncovered lines and a surviving mutant.
-   * - Three mutants in the FIFO freeze synchronizers survive; they would need one side's reset placed against traffic at an exact phase.
-     - Survivors of the mutant run.
+   * - The voter disagreement counters cannot be moved from the ports in functional mode, because no port can upset one copy, and a copy that misses its reset is rewritten from the vote while its domain is still held.
+     - The capture run resets the link and core domains in capture mode, where no clock runs until the trigger, and reads LINK_VOTER and CORE_VOTER after two pulses, so a copy that missed its reset is counted. This catches the mutant that removes the reset of one copy. The counters' increment lines stay uncovered, since a correct design never disagrees.
+   * - Mutants in the FIFO pointer-freeze logic survived a mutant run.
+     - A write pointer published too long after a link reset is caught by reset_link, which resets the link domain a few words into a packet. Two survivors remain, each unobservable at the ports: the rd_halted term of the uplink FIFO's read stop matters only when one reset synchronizer copy is upset, and a read-side hold that lasts the whole reset only delays the packer by up to three core cycles after a link reset, which the specification leaves free.
    * - A link that stops inside a packet holds the event builder until its next header; there is no time-out inside a packet.
      - As specified.
    * - Capture mode gets no hold repair of its own, because adding modes in one OpenROAD session crashed while it set layer RC. Its constraints differ from functional mode only at the register and scan ports.

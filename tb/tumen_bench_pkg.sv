@@ -1689,6 +1689,7 @@ package tumen_bench_pkg;
       event_record record;
       event_record first;
       real reset_ns;
+      real latest_ns;
       start_background();
       next_slot = links.slot_after($realtime + 800.0);
       reset_traffic(4, 24, record);
@@ -1761,6 +1762,42 @@ package tumen_bench_pkg;
       links.fast_command(0, 1, 1, 0);
       event_number = 0;
       set_uplinks_idle(UPLINKS, 6'h3F, 0);
+      reset_traffic(2, 4, record);
+
+      // Reset a few words into a packet, while every ingest FIFO still holds the header. A write pointer still
+      // published after the release would hand that header out again.
+      scoreboard.drain(20000.0);
+      next_slot = links.slot_after($realtime + 800.0);
+      plan_clear();
+      send_event(4, 1, record);
+      latest_ns = 0.0;
+      for (int j = 0; j < LINKS; j++) begin
+        if (record.header_ns[j] > latest_ns) begin
+          latest_ns = record.header_ns[j];
+        end
+      end
+      wait_until(latest_ns + 100.0);
+      uplinks.flush(0);
+      port.rst_link_n = 1'b0;
+      ->port.update;
+      model.link_reset($realtime);
+      record.closed = 1;
+      links.cut(links.cycle_count / 4 - 2);
+      links.noise = 1;
+      for (int j = 0; j < LINKS; j++) begin
+        lock_expected[j] = 0;
+      end
+      check_reset_outputs(8'h00, 8, "during a link reset early in a packet");
+      @(posedge port.clk_link);
+      #1.0;
+      port.rst_link_n = 1'b1;
+      ->port.update;
+      uplinks.flush(1, 16);
+      repeat (24) @(posedge port.clk_link);
+      links.noise = 0;
+      links.fast_command(0, 1, 1, 0);
+      event_number = 0;
+      next_slot = links.slot_after($realtime + 800.0);
       reset_traffic(2, 4, record);
       finish_run(20000.0);
     endtask
@@ -2529,6 +2566,37 @@ package tumen_bench_pkg;
       reset_traffic(2, 4, record);
       scoreboard.drain(20000.0);
       check_all_registers();
+
+      // Reset the link and core domains in capture mode, where no clock runs until the trigger, so that a copy of
+      // a triplicated register that missed its reset still disagrees at the first pulse and is counted. Running
+      // clocks would rewrite it from the vote while the domain is held. Without clocks the FIFOs between the
+      // domains keep their published pointers through such a reset, so it is applied only after a functional
+      // reset with no traffic, when every pointer is zero and the links are hunting on idle bytes.
+      reset_everything();
+      repeat (16) @(posedge port.clk_link);
+      while (cfg.lock) begin
+        @(posedge port.clk_cfg);
+      end
+      uplinks.flush(0);
+      port.test_mode = 1'b1;
+      port.scan_en = 1'b0;
+      ->port.update;
+      #200.0;
+      port.rst_link_n = 1'b0;
+      port.rst_core_n = 1'b0;
+      ->port.update;
+      model.link_reset($realtime);
+      model.core_reset($realtime);
+      for (int j = 0; j < LINKS; j++) begin
+        lock_expected[j] = 0;
+      end
+      #100.0;
+      port.rst_link_n = 1'b1;
+      port.rst_core_n = 1'b1;
+      ->port.update;
+      trigger_pulses(2);
+      capture_read(ADDR_LINK_VOTER, "LINK_VOTER after a reset in capture mode");
+      capture_read(ADDR_CORE_VOTER, "CORE_VOTER after a reset in capture mode");
 
       // shift mode leaves arbitrary state, so every domain is reset after it
       cfg.shifting = 1;
