@@ -123,7 +123,7 @@ $(FLOW_DIR)/reports/summary.txt: $(STAMPS)/summary
 
 # clock tree and its repairs, then hold in shift, where scan_clk times the crossings
 $(STAMPS)/cts: $(FLOW_DIR)/8_detail_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/cts_shift.tcl constraints/shift.sdc $(OPENROAD_COMMON) $<)
+	$(call stamp,flow/cts.tcl flow/clock_procs.tcl flow/cts_shift.tcl constraints/shift.sdc $(OPENROAD_COMMON) $<)
 $(FLOW_DIR)/9_cts.odb: $(STAMPS)/cts
 	$(call run_openroad,cts)
 	$(call run_openroad,cts_shift)
@@ -200,7 +200,7 @@ test-descriptors:
 	@grep -q "^BENCH PASS" build/tests/desc_queue.log && ! grep -q "BENCH FAIL" build/tests/desc_queue.log
 
 # Every step runs, and the last line counts them, so a failure shows beside what passed.
-CI_STEPS := function descriptors flow early floorplan damaged
+CI_STEPS := function descriptors flow early floorplan damaged simulation simulation-damaged
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -219,6 +219,18 @@ ci-early: $(FLOW_DIR)/7_chains.odb
 	signoff run signoff/tumen_dc.toml --early $(FLOW_DIR)/7_chains.odb --out build/ci/early -j $(THREADS)
 ci-floorplan: check-floorplan
 ci-damaged: check-floorplan-damaged
+
+# own simulations: four-state on the RTL, controller pulses on the synthesized netlist, and
+# scan shift on the chains as stitched in placement
+ci-simulation: build/simchecks/7_chains.v
+	$(MAKE) --no-print-directory check-four-state check-occ
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=build/simchecks/7_chains.v
+ci-simulation-damaged: build/simchecks/7_chains.v
+	$(MAKE) --no-print-directory check-four-state-damaged check-occ-damaged
+	$(MAKE) --no-print-directory check-scan-damaged SCAN_NETLIST=build/simchecks/7_chains.v
+
+# own simulation checks
+include checks/sim.mk
 
 # routing, GDS, hand-off views and sign-off
 include flow/route.mk
