@@ -8,78 +8,11 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-proc sta_pin {term} {
-  return [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-}
-
-proc location {inst} {
-  lassign [$inst getLocation] x y
-  return [list [expr {$x / double($::units)}] [expr {$y / double($::units)}]]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 proc legalize {} {
   detailed_placement
   estimate_parasitics -placement
-}
-
-# slow-corner clock arrival of each pin in ns, midway between early and late
-proc arrivals {pins} {
-  sta::worst_slack_cmd max
-  set result {}
-  foreach pin $pins {
-    set times {}
-    foreach side {min max} {
-      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ slow \S+ \S+ \^ \(clock} [$path tag]]} {
-          lappend times [$path arrival]
-        }
-      }
-      $paths finish
-    }
-    lappend result [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2e-9}]
-  }
-  return $result
-}
-
-# Delay cells go in front of the loads until the probes' mean arrival reaches the
-# target. The list gives the delay that each cell adds at the slow corner into a light
-# load, and each step tries the longest that fits the shortfall and keeps it if it
-# overshoots by less than the tolerance. In front of a large clock buffer the weak cells
-# are slower, so the stronger buffers come last. A trial cell is taken out with
-# remove_buffers, because replace_cell leaves the parasitics of its nets stale.
-set pad_cells {
-  sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.26 sg13g2_dlygate4sd1_1 0.18
-  sg13g2_buf_2 0.09 sg13g2_buf_1 0.07 sg13g2_buf_4 0.08 sg13g2_buf_8 0.08
-}
-set pad_tolerance 0.05
-proc pad {loads probes target where name} {
-  set added 0
-  while {[set shortfall [expr {$target - [mean [arrivals $probes]]}]] > $::pad_tolerance} {
-    set placed 0
-    foreach {master delay} $::pad_cells {
-      if {$delay > $shortfall + 0.1} {
-        continue
-      }
-      set cell [insert_buffer -buffer_cell $master -load_pins $loads -location $where \
-        -buffer_name ${name}_pad -net_name ${name}_pad]
-      if {[mean [arrivals $probes]] <= $target + $::pad_tolerance} {
-        set placed 1
-        break
-      }
-      remove_buffers [list $cell]
-    }
-    if {!$placed} {
-      break
-    }
-    incr added
-  }
-  return $added
 }
 
 # Every clock port drives one buffer right at its pin, which then drives the clock
@@ -90,7 +23,7 @@ foreach port {clk_link clk_core clk_cfg scan_clk} {
   with_cells_released {
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap term [$net getITerms] {sta_pin $term}] \
       -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units) - 12.0}]] \
-      -buffer_name ${port}_port -net_name ${port}_port
+      -buffer_name ${port}_port -net_name ${port}_port_net
   }
 }
 
@@ -126,7 +59,7 @@ foreach {domain root} {link u_occ_link.u_mux.u_cell core u_occ_core.u_mux.u_cell
   lassign [location $mux] x y
   with_cells_released {
     set driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap term $sinks {sta_pin $term}] \
-      -location [list $x [expr {$y - 3.78}]] -buffer_name ${domain}_root -net_name ${domain}_root]
+      -location [list $x [expr {$y - 3.78}]] -buffer_name ${domain}_root -net_name ${domain}_root_net]
   }
   set driver [sta::sta_to_db_inst $driver]
   $driver setSourceType NETLIST
@@ -165,7 +98,7 @@ foreach {domain root} {link u_occ_link.u_mux.u_cell core u_occ_core.u_mux.u_cell
       }
       set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list [sta_pin $driven]] \
         -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-        -buffer_name ${region}_trunk -net_name ${region}_trunk]
+        -buffer_name ${region}_trunk -net_name ${region}_trunk_net]
       set driven [[sta::sta_to_db_inst $buffer] findITerm A]
       [$driven getInst] setSourceType NETLIST
     }
@@ -197,7 +130,7 @@ dict for {macro terms} $macros {
   }
   set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap term $terms {sta_pin $term}] \
     -location [list [expr {$centre_x / $units}] [expr {$edge_y / double($units)}]] \
-    -buffer_name sram_clock -net_name sram_clock]
+    -buffer_name sram_clock -net_name sram_clock_net]
   dict set sram_buffers $macro [sta::sta_to_db_inst $buffer]
 }
 legalize
@@ -225,7 +158,7 @@ foreach net [sta::find_all_clk_nets] {
     set x [mean [lmap term $group {lindex [$term getAvgXY] 1}]]
     set y [mean [lmap term $group {lindex [$term getAvgXY] 2}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap term $group {sta_pin $term}] \
-      -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name clock_split -net_name clock_split
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name clock_split -net_name clock_split_net
   }
   puts "split [$net getName]: [llength $terms] loads into $groups groups"
 }
@@ -249,63 +182,6 @@ dict for {region entry} $regions {
   puts [format "region %-15s %5d sinks, tree %.3f ns, %d delay cells" $region [llength $terms] [dict get $latencies $region] $added]
 }
 legalize
-
-# Skew trim. The walk gives every buffer below a tap the sinks that it drives. A subtree
-# whose latest sink is more than 0.2 ns ahead of the latest sink of all three trees,
-# counted from their muxes, gets delay cells in front of its top buffer, taken as high
-# in the tree as possible, up to 0.1 ns ahead of the latest. Sinks that hang on a
-# branch net beside its buffers are delayed as a group.
-proc walk {net} {
-  set sinks {}
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set inst [$term getInst]
-    set output [$inst findITerm X]
-    if {[[$inst getMaster] isSequential]} {
-      lappend sinks $term
-    } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      set below [walk [$output getNet]]
-      dict set ::below $inst $below
-      lappend sinks {*}$below
-    }
-  }
-  return $sinks
-}
-
-proc trim {net} {
-  set early {}
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {![$term isInputSignal]} {
-      continue
-    }
-    if {[dict exists $::latency $term]} {
-      if {$::highest - [dict get $::latency $term] > 0.2} {
-        lappend early $term
-      }
-      continue
-    }
-    if {![dict exists $::below $inst]} {
-      continue
-    }
-    set latest [tcl::mathfunc::max {*}[lmap sink [dict get $::below $inst] {dict get $::latency $sink}]]
-    if {$::highest - $latest > 0.2} {
-      set probe [sta_pin $term]
-      pad [list $probe] [list $probe] [expr {[arrivals $probe] + $::highest - 0.1 - $latest}] [location $inst] trim
-      incr ::trimmed
-    } else {
-      trim [[$inst findITerm X] getNet]
-    }
-  }
-  if {[llength $early]} {
-    set pins [lmap term $early {sta_pin $term}]
-    set latest [tcl::mathfunc::max {*}[lmap term $early {dict get $::latency $term}]]
-    pad $pins $pins [expr {[mean [arrivals $pins]] + $::highest - 0.1 - $latest}] [location [[lindex $early 0] getInst]] trim
-    incr ::trimmed
-  }
-}
 
 for {set pass 0} {$pass < 3} {incr pass} {
   set below {}

@@ -164,6 +164,13 @@ puts $report [format "triplicated bits %d, closest copies %.2f um, bits under 10
   [llength $triples] $nearest [llength [too_close $triples]]]
 close $report
 
+# Later legalization would move the copies back together, so they stay where they are.
+foreach copies $triples {
+  foreach inst $copies {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 estimate_parasitics -placement
 report_design_area
 save_stage 8_detail_place

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 10_global_route
 
 set_routing_layers -signal Metal2-Metal5
-detailed_route -droute_end_iter 64 -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log -verbose 1
+detailed_route -droute_end_iter 64 -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # antenna rounds
 # Each round reroutes the nets that got a diode, so the router's markers are counted again.

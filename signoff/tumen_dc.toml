@@ -1,10 +1,14 @@
 include = "signoff/tumen_dc.limits.toml"
 design = "design.json"
 
+# the flow's build folder; signoff run ... -D flow=build/OTHER judges another build
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/tumen_dc.v"
-odb = "build/flow/final/tumen_dc.odb"
-gds = "build/flow/final/tumen_dc.gds"
+synth = "$flow/synth/tumen_dc.v"
+odb = "$flow/final/tumen_dc.odb"
+gds = "$flow/final/tumen_dc.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
