@@ -32,7 +32,7 @@ module async_fifo #(
     return DEPTH'(1) << index;
   endfunction
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [POINTER_WIDTH-1:0] wr_pointer;
   logic [POINTER_WIDTH-1:0] wr_pointer_next;
