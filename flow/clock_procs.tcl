@@ -86,8 +86,10 @@ proc walk {net} {
       lappend sinks $term
     } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
       set below [walk [$output getNet]]
-      dict set ::below $inst $below
-      lappend sinks {*}$below
+      if {[llength $below]} {
+        dict set ::below $inst $below
+        lappend sinks {*}$below
+      }
     }
   }
   return $sinks

@@ -57,6 +57,7 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 unset nominal
 read_spef -corner slow $spef_dir/slow.spef
 read_spef -corner fast $spef_dir/fast.spef
+est::set_parasitics_src detailed_routing
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
@@ -102,10 +103,73 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   }
 }
 
-# As in the earlier stages, case analysis is released so that shift paths get hold repair.
-unset_case_analysis [get_ports {test_mode scan_en}]
 global_route -start_incremental
-with_cells_released repair_design
+
+# Clock trim at extracted parasitics. Routing speeds up the long trunks on the upper
+# layers more than the placement estimate that balanced the tree allows for, so the far
+# regions arrive early. Each fast domain's subtrees and controller registers are
+# delayed again to within 0.15 ns of the domain's latest sink. The controllers' clock
+# gates are not sinks of their own domain and are left out.
+source [file join [file dirname [info script]] clock_procs.tcl]
+set units [$block getDbUnitsPerMicron]
+set trim_early 0.15
+set trim_target 0.08
+proc domain_nets {domain} {
+  set gate [$::block findInst u_occ_$domain.u_gate.u_cell]
+  set mux [$::block findInst u_occ_$domain.u_mux.u_cell]
+  return [list [[$mux findITerm X] getNet] [[$gate findITerm CLK] getNet]]
+}
+
+proc domain_latency {domain} {
+  set ::below {}
+  set sinks {}
+  foreach net [domain_nets $domain] {
+    foreach sink [walk $net] {
+      if {![string match u_occ_$domain.u_gate.* [[$sink getInst] getName]]} {
+        lappend sinks $sink
+      }
+    }
+  }
+  set ::latency {}
+  foreach sink $sinks time [arrivals [lmap sink $sinks {sta_pin $sink}]] {
+    dict set ::latency $sink $time
+  }
+  set ::highest [tcl::mathfunc::max {*}[dict values $::latency]]
+  return [format "%.3f to %.3f ns over %d sinks" [tcl::mathfunc::min {*}[dict values $::latency]] $::highest [llength $sinks]]
+}
+
+foreach domain {link core} {
+  puts "clock trim $domain: before, [domain_latency $domain]"
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set trimmed 0
+    foreach net [domain_nets $domain] {
+      trim $net
+    }
+    puts "  pass $pass: $trimmed subtrees delayed, [domain_latency $domain]"
+  }
+}
+
+# clk_link window. Should the domain still reach below 2.2 ns, delay cells between the
+# port buffer and the gate move the whole domain up, as far as its latest sink allows.
+domain_latency link
+set earliest [tcl::mathfunc::min {*}[dict values $latency]]
+set shift [expr {min(2.25 - $earliest, 2.62 - $highest)}]
+if {$shift > 0.03} {
+  set gate [$block findInst u_occ_link.u_gate.u_cell]
+  set net [[$gate findITerm CLK] getNet]
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [sta_pin $term] : [continue]}}]
+  set probe [sta_pin [$gate findITerm CLK]]
+  with_cells_released {
+    set added [pad $loads [list $probe] [expr {[arrivals $probe] + $shift}] [location $gate] link_window]
+  }
+  puts [format "clk_link window: %.3f ns up, %d delay cells, [domain_latency link]" $shift $added]
+}
+
+# As in the earlier stages, case analysis is released so that shift paths get hold repair.
+# Slew and capacitance are repaired with some margin, since the nets that repair creates
+# are estimated from global routes until the next extraction.
+unset_case_analysis [get_ports {test_mode scan_en}]
+with_cells_released {repair_design -slew_margin 10 -cap_margin 10}
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 connect_supplies
@@ -152,7 +216,7 @@ puts "after the repairs, global-route parasitics on the changed nets"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -output_maze $report_dir/eco_maze.log -verbose 1
+detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1
 
 # antenna rounds
 set round 0

@@ -1,5 +1,5 @@
 FINAL_DIR := $(FLOW_DIR)/final
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(FLOW_DIR)/views
 SIGNOFF_DIR ?= build/signoff/tumen_dc
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 ROUTE_THREADS := 6
@@ -36,7 +36,7 @@ $(FLOW_DIR)/11_detail_route.odb: $(STAMPS)/detail_route
 # Timing and electrical repair at extracted parasitics, then an incremental route. Like
 # detailed routing, it runs on a thread count of its own.
 $(STAMPS)/eco: $(FLOW_DIR)/11_detail_route.odb FORCE
-	$(call stamp,flow/eco.tcl $(OPENROAD_COMMON) $<,$(ECO_THREADS))
+	$(call stamp,flow/eco.tcl flow/clock_procs.tcl $(OPENROAD_COMMON) $<,$(ECO_THREADS))
 $(FLOW_DIR)/11_eco.odb: override THREADS = $(ECO_THREADS)
 $(FLOW_DIR)/11_eco.odb: $(STAMPS)/eco
 	$(call run_openroad,eco)
@@ -91,10 +91,10 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 # Sign-off of the final database, then the project's own checks on it. All three run
 # even when one fails.
 signoff: $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.gds $(FLOW_DIR)/synth/tumen_dc.v \
-  $(CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef)
+  $(CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef) $(VIEWS_DIR)/tumen_dc.v
 	@mkdir -p $(LOGS)
 	@status=0; \
-	signoff run signoff/tumen_dc.toml --out $(SIGNOFF_DIR) -j $(THREADS) || status=1; \
+	signoff run signoff/tumen_dc.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) -j $(THREADS) || status=1; \
 	echo "floorplan: checks/floorplan.tcl, log $(LOGS)/signoff_floorplan.log"; \
 	DATABASE=$(FINAL_DIR)/tumen_dc.odb openroad -no_init -no_splash -exit checks/floorplan.tcl \
 	  > $(LOGS)/signoff_floorplan.log 2>&1 || { grep -E "^FAIL" $(LOGS)/signoff_floorplan.log; status=1; }; \
@@ -104,4 +104,9 @@ signoff: $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.gds $(FLOW_DIR)/synth/t
 	  openroad -no_init -no_splash -exit checks/clocks.tcl > $(LOGS)/signoff_clocks.log 2>&1 \
 	  || { grep -E "^FAIL" $(LOGS)/signoff_clocks.log; status=1; }; \
 	tail -1 $(LOGS)/signoff_clocks.log; \
+	for check in four-state occ scan; do \
+	  echo "$$check: make check-$$check, log $(LOGS)/signoff_$$check.log"; \
+	  $(MAKE) --no-print-directory check-$$check > $(LOGS)/signoff_$$check.log 2>&1 || status=1; \
+	  tail -1 $(LOGS)/signoff_$$check.log; \
+	done; \
 	exit $$status
