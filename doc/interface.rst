@@ -537,4 +537,4 @@ Test modes
      - 0
      - clk_link and clk_core flip-flops get exactly two pulses at their own period after each rising edge of test_trigger, clk_cfg flip-flops capture on scan_clk
 
-In both test modes the reset synchronizers are bypassed, so the tester drives every reset directly. test_trigger must stay high or low for at least three periods of the slower fast clock. In functional mode scan_out shows the last flip-flop of each chain and carries no defined value.
+In both test modes the reset synchronizers are bypassed, so the tester drives every reset directly. test_trigger must stay high or low for at least three periods of the slower fast clock. In functional mode scan_out shows the last flip-flop of each chain and carries no defined value. In capture mode no clock reaches the link and core flip-flops between triggers, so a reset applied there clears the reset flip-flops but leaves the published pointers of the asynchronous FIFOs, which have no reset, as they were.
