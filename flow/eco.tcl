@@ -57,7 +57,6 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 unset nominal
 read_spef -corner slow $spef_dir/slow.spef
 read_spef -corner fast $spef_dir/fast.spef
-est::set_parasitics_src detailed_routing
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
@@ -105,15 +104,21 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 
 global_route -start_incremental
 
+# Repair on a routed database legalizes every buffer that it inserts, which needs the
+# detailed placer set up first. The routed placement is legal, so this moves nothing.
+detailed_placement
+
 # Clock trim at extracted parasitics. Routing speeds up the long trunks on the upper
 # layers more than the placement estimate that balanced the tree allows for, so the far
-# regions arrive early. Each fast domain's subtrees and controller registers are
-# delayed again to within 0.15 ns of the domain's latest sink. The controllers' clock
-# gates are not sinks of their own domain and are left out.
+# regions arrive early. Each fast domain's subtrees and controller registers that
+# arrive more than 0.4 ns ahead of the domain's latest sink are delayed to 0.25 ns ahead
+# of it, which keeps the skew within 0.6 ns with room for the rerouted nets. A tighter
+# trim would delay hundreds of subtrees for no gain. The controllers' clock gates are
+# not sinks of their own domain and are left out.
 source [file join [file dirname [info script]] clock_procs.tcl]
 set units [$block getDbUnitsPerMicron]
-set trim_early 0.15
-set trim_target 0.08
+set trim_early 0.4
+set trim_target 0.25
 proc domain_nets {domain} {
   set gate [$::block findInst u_occ_$domain.u_gate.u_cell]
   set mux [$::block findInst u_occ_$domain.u_mux.u_cell]
@@ -165,31 +170,90 @@ if {$shift > 0.03} {
   puts [format "clk_link window: %.3f ns up, %d delay cells, [domain_latency link]" $shift $added]
 }
 
-# As in the earlier stages, case analysis is released so that shift paths get hold repair.
-# Slew and capacitance are repaired with some margin, since the nets that repair creates
-# are estimated from global routes until the next extraction.
+# Repair judges the routed nets by their extracted parasitics, and the nets that it
+# creates by global routes, so slew and capacitance are repaired with some margin. The
+# trim above runs on the default source, because trial cells inserted and removed under
+# the detailed-routing source stop the incremental router (GRT-0703). As in the earlier
+# stages, case analysis is released so that shift paths get hold repair.
+est::set_parasitics_src detailed_routing
 unset_case_analysis [get_ports {test_mode scan_en}]
 with_cells_released {repair_design -slew_margin 10 -cap_margin 10}
 repair_timing -setup -setup_margin 0.05 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 connect_supplies
 
-# Unchanged cells are locked, so that legalizing moves only new and resized ones.
+# Copies of a triplicated bit that stand closer than 10 um are pushed apart, copy_b and
+# copy_c to either side of copy_a, as at placement.
+set triples {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *.copy_a* $name] && [[$inst getMaster] isSequential]} {
+    lappend triples [list $inst {*}[lmap other {copy_b copy_c} {$block findInst [string map [list .copy_a .$other] $name]}]]
+  }
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {hypot($ax - $bx, $ay - $by) / $::units}]
+}
+
+proc too_close {triples} {
+  return [lmap copies $triples {
+    lassign $copies a b c
+    expr {min([distance $a $b], [distance $b $c], [distance $a $c]) < 10.0 ? $copies : [continue]}
+  }]
+}
+
+# Each round pushes along another direction, further out, since a crowded row can send
+# a copy back beside copy_a.
+proc push_apart {triples spread round} {
+  lassign [lindex {{1 0} {0 1} {1 1} {1 -1}} [expr {$round % 4}]] along across
+  foreach copies $triples {
+    lassign [[lindex $copies 0] getLocation] x y
+    set dx [expr {round($along * $spread * $::units)}]
+    set dy [expr {round($across * $spread * $::units)}]
+    foreach inst [lrange $copies 1 2] sign {-1 1} {
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + $sign * $dx}] [expr {$y + $sign * $dy}]
+    }
+  }
+}
+
+set close [too_close $triples]
+puts "triplicated bits under 10 um before legalizing: [llength $close]"
+push_apart $close 13.0 0
+set pushed [concat {*}[lmap copies $close {lrange $copies 1 2}]]
+
+# Unchanged cells are locked, so that legalizing moves only new and resized ones and
+# the copies that were pushed apart.
 set locked {}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
     incr changed
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && $inst ni $pushed} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 detailed_placement
+for {set round 1} {$round < 12 && [llength [set close [too_close $close]]]} {incr round} {
+  foreach inst $pushed {
+    $inst setPlacementStatus LOCKED
+  }
+  push_apart $close [expr {13.0 + 4.0 * $round}] $round
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+foreach copies $triples {
+  foreach inst $copies {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "triplicated bits under 10 um after legalizing: [llength [too_close $triples]]"
 check_placement -verbose
 
 # Every net whose pins changed or moved loses its wires, and is routed again.
