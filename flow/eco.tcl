@@ -170,16 +170,21 @@ if {$shift > 0.03} {
   puts [format "clk_link window: %.3f ns up, %d delay cells, [domain_latency link]" $shift $added]
 }
 
-# Repair judges the routed nets by their extracted parasitics, and the nets that it
-# creates by global routes, so slew and capacitance are repaired with some margin. The
-# trim above runs on the default source, because trial cells inserted and removed under
-# the detailed-routing source stop the incremental router (GRT-0703). As in the earlier
-# stages, case analysis is released so that shift paths get hold repair.
-est::set_parasitics_src detailed_routing
+# repair_design estimates the nets that it examines from placement, because under the
+# detailed-routing source it stops on nets whose routes it cannot rebuild (RSZ-0074).
+# Routed nets carry more wire than those estimates, so slew and capacitance are
+# repaired with 20% margin. repair_timing selects the routed parasitics by itself. As in
+# the earlier stages, case analysis is released so that shift paths get hold repair.
 unset_case_analysis [get_ports {test_mode scan_en}]
-with_cells_released {repair_design -slew_margin 10 -cap_margin 10}
-repair_timing -setup -setup_margin 0.05 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+with_cells_released {repair_design -slew_margin 20 -cap_margin 20}
+# A repair that stops keeps what it did so far, and the stop goes into the report.
+set stops {}
+foreach {kind margin} {-setup -setup_margin -hold -hold_margin} {
+  if {[catch {repair_timing $kind $margin 0.05 -max_utilization 70} message]} {
+    lappend stops "repair_timing $kind stopped: $message"
+    puts [lindex $stops end]
+  }
+}
 connect_supplies
 
 # Copies of a triplicated bit that stand closer than 10 um are pushed apart, copy_b and
@@ -297,6 +302,9 @@ close $file
 set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
 set report [open $report_dir/eco.txt w]
 puts $report "cells added or resized $changed, nets rerouted $touched"
+foreach stop $stops {
+  puts $report $stop
+}
 puts $report "router markers $markers, nets over the antenna ratio $antennas, repair rounds $round"
 close $report
 puts "router markers $markers, nets over the antenna ratio $antennas, repair rounds $round"
