@@ -21,6 +21,14 @@ foreach inst [$block getInsts] {
 }
 puts "cells renamed apart from their nets: $renamed"
 
+# The triplicated copies, locked since placement, can be resized here. Below, they stay
+# in place with every other unchanged cell, and are locked again at the end.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # extraction
 # Extraction reorders the wires and drops the router's patches, so it runs in a session
 # of its own on a copy. Cut resistances and the rules are sign-off's, and the rules are
