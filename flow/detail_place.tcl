@@ -139,13 +139,15 @@ proc too_close {triples} {
   return [lmap copies $triples {expr {[gap $copies] < 10.0 ? $copies : [continue]}}]
 }
 
-# Legalizing moves a few copies back together. Those are pushed further, across the
-# rows and then along them, and legalized again.
+# Legalizing moves a few copies back together. Those are pushed further, along another
+# direction each round, and legalized again. Copies already far enough apart are locked
+# first, so that a later round cannot bring them back together.
 set pending $triples
-set spread 13.0
-for {set round 0} {$round < 5 && [llength $pending]} {incr round} {
-  set dx [expr {$round % 2 ? 0 : round($spread * $units)}]
-  set dy [expr {$round % 2 ? round($spread * $units) : 0}]
+for {set round 0} {$round < 12 && [llength $pending]} {incr round} {
+  lassign [lindex {{1 0} {0 1} {1 1} {1 -1}} [expr {$round % 4}]] along across
+  set spread [expr {13.0 + 4.0 * $round}]
+  set dx [expr {round($along * $spread * $units)}]
+  set dy [expr {round($across * $spread * $units)}]
   foreach copies $pending {
     lassign [[lindex $copies 0] getLocation] x y
     [lindex $copies 1] setLocation [expr {$x - $dx}] [expr {$y - $dy}]
@@ -153,7 +155,13 @@ for {set round 0} {$round < 5 && [llength $pending]} {incr round} {
   }
   detailed_placement
   set pending [too_close $pending]
-  set spread [expr {$spread + 8.0}]
+  foreach copies $triples {
+    if {$copies ni $pending} {
+      foreach inst $copies {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
 }
 optimize_mirroring
 check_placement -verbose
