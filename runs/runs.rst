@@ -60,3 +60,12 @@ One row per run that reached a stage. ``signoff.csv`` holds the main figures of 
      - 0 router markers, DRC clean (main rules), LVS clean
      - 1.212
      - r05_eco.rst
+   * - r06
+     - ECO development on a fresh routed database (stopped in the ECO)
+     - -0.763 before the ECO
+     - not read
+     - -0.135 before the ECO
+     - 0
+     - 0 router markers
+     - not read
+     - r06_eco_on_extracted.rst
