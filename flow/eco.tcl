@@ -165,6 +165,19 @@ for {set eco_round 1} {$eco_round <= 2} {incr eco_round} {
     }
   }
 
+  # A delay cell is too weak to drive clock pins within the tree's slew limit, so each
+  # one that the trim put in front of registers gets a buffer behind it.
+  foreach inst [$block getInsts] {
+    if {![string match trim_pad* [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set terms [lmap term [[[$inst findITerm X] getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength [lmap term $terms {expr {[[[$term getInst] getMaster] isSequential] ? $term : [continue]}}]]} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap term $terms {sta_pin $term}] -location [location $inst] \
+        -buffer_name trim_drive -net_name trim_drive_net
+    }
+  }
+
   # clk_link window. Should the domain still reach below 2.2 ns, delay cells between the
   # port buffer and the gate move the whole domain up, as far as its latest sink allows.
   domain_latency link
