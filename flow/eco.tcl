@@ -341,7 +341,9 @@ for {set eco_round 1} {$eco_round <= 2} {incr eco_round} {
   global_route -end_incremental -congestion_report_file $report_dir/eco${eco_round}_congestion.rpt -allow_congestion
 
   # A net made and remade by the trim's trial cells can escape the incremental router and
-  # stay without guides. Reconnecting one of its pins marks it for a further pass.
+  # stay without guides. Such a net is made afresh under the same name, which the
+  # incremental router does see; failing that, the whole design is routed globally again,
+  # which leaves the detailed wires as they are.
   proc unrouted_nets {} {
     set nets {}
     foreach net [$::block getNets] {
@@ -359,14 +361,25 @@ for {set eco_round 1} {$eco_round <= 2} {incr eco_round} {
     puts "nets without routes after the incremental router: [lmap net $unrouted {$net getName}]"
     global_route -start_incremental
     foreach net $unrouted {
-      set term [lindex [$net getITerms] end]
-      $term disconnect
-      $term connect $net
+      set name [$net getName]
+      set terms [$net getITerms]
+      foreach term $terms {
+        $term disconnect
+      }
+      odb::dbNet_destroy $net
+      set net [odb::dbNet_create $block $name]
+      foreach term $terms {
+        $term connect $net
+      }
     }
     global_route -end_incremental -congestion_report_file $report_dir/eco${eco_round}_congestion.rpt -allow_congestion
-    if {[llength [set unrouted [unrouted_nets]]]} {
-      error "nets still without routes: [lmap net $unrouted {$net getName}]"
-    }
+  }
+  if {[llength [set unrouted [unrouted_nets]]]} {
+    puts "nets still without routes: [lmap net $unrouted {$net getName}], global route of the whole design"
+    global_route -congestion_report_file $report_dir/eco${eco_round}_congestion.rpt -allow_congestion
+  }
+  if {[llength [set unrouted [unrouted_nets]]]} {
+    error "nets without routes: [lmap net $unrouted {$net getName}]"
   }
 
   puts "after the repairs, global-route parasitics on the changed nets"
