@@ -19,8 +19,8 @@ foreach inst [$block getInsts] {
   }
 }
 set sibling [$block findInst [string map {.copy_a .copy_b} [$first getName]]]
-$first setLocation {*}[$sibling getLocation]
 $first setPlacementStatus PLACED
+$first setLocation {*}[$sibling getLocation]
 
 # one copy reset from its sibling's synchronizer, as if the three were shared
 set shared [[$first findITerm RESET_B] getNet]
