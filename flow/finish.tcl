@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-load_stage 11_eco
+load_stage 12_eco_final
 
 # Plain fill only. Decap cells placed after routing can break Metal1 spacing to the
 # router's wires.

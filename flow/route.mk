@@ -41,8 +41,15 @@ $(FLOW_DIR)/11_eco.odb: override THREADS = $(ECO_THREADS)
 $(FLOW_DIR)/11_eco.odb: $(STAMPS)/eco
 	$(call run_openroad,eco)
 
+# last fixes by sizing, strong buffers and hold cells, from a fresh extraction
+$(STAMPS)/eco_final: $(FLOW_DIR)/11_eco.odb FORCE
+	$(call stamp,flow/eco_final.tcl flow/clock_procs.tcl $(OPENROAD_COMMON) $<,$(ECO_THREADS))
+$(FLOW_DIR)/12_eco_final.odb: override THREADS = $(ECO_THREADS)
+$(FLOW_DIR)/12_eco_final.odb: $(STAMPS)/eco_final
+	$(call run_openroad,eco_final)
+
 # fill, final database and DEF
-$(STAMPS)/finish: $(FLOW_DIR)/11_eco.odb FORCE
+$(STAMPS)/finish: $(FLOW_DIR)/12_eco_final.odb FORCE
 	$(call stamp,flow/finish.tcl $(OPENROAD_COMMON) $<)
 $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.def &: $(STAMPS)/finish
 	$(call run_openroad,finish)
