@@ -95,13 +95,13 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Sign-off of the final database, then the project's own checks on it. All three run
-# even when one fails.
+# Sign-off of the final database, then the project's own checks on it. Every check runs
+# even when one fails. SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
 signoff: $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.gds $(FLOW_DIR)/synth/tumen_dc.v \
   $(CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef) $(VIEWS_DIR)/tumen_dc.v
 	@mkdir -p $(LOGS)
 	@status=0; \
-	signoff run signoff/tumen_dc.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) -j $(THREADS) || status=1; \
+	signoff run signoff/tumen_dc.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "floorplan: checks/floorplan.tcl, log $(LOGS)/signoff_floorplan.log"; \
 	DATABASE=$(FINAL_DIR)/tumen_dc.odb openroad -no_init -no_splash -exit checks/floorplan.tcl \
 	  > $(LOGS)/signoff_floorplan.log 2>&1 || { grep -E "^FAIL" $(LOGS)/signoff_floorplan.log; status=1; }; \
