@@ -1,6 +1,14 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage 12_eco_final
 
+# The ECO stages release every locked cell while they legalize, the macros too, so the
+# macros are locked again.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 # Plain fill only. Decap cells placed after routing can break Metal1 spacing to the
 # router's wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
