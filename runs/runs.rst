@@ -69,3 +69,12 @@ One row per run that reached a stage. ``signoff.csv`` holds the main figures of 
      - 0 router markers
      - not read
      - r06_eco_on_extracted.rst
+   * - r07
+     - clean checkout of the frozen RTL to two ECO rounds, sign-off
+     - -0.414
+     - -3.26
+     - met
+     - 0
+     - 0 router markers, DRC clean (main rules), LVS clean
+     - 1.222
+     - r07_clean_checkout_eco_rounds.rst
