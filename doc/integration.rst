@@ -3,7 +3,7 @@ Tumen-DC integration
 
 Tumen-DC is handed to chip integration as the hard block ``tumen_dc``, placed and routed flat with its nine SRAM macros inside. It connects to the chip through signal pins on its four edges and supply pins on TopMetal2, and it is timed in functional, scan shift and at-speed capture modes. Its ports, packets and registers are specified in *Tumen-DC interface*, and its design, clocking and floorplan in *Tumen-DC design*.
 
-No figure in this document has been measured yet. The figures below are the targets that the routed block must meet, and the measured values will be given with the delivered views.
+The targets below are the specification's. Measured values come from the routed block of run r08 (see ``runs/``), whose views ``make views`` writes.
 
 Views
 -----
@@ -41,7 +41,7 @@ The kit characterizes the SRAM macros at -55 C for the fast corner, while the st
 Outline and pins
 ----------------
 
-The target core is about 2,290 x 1,780 um (aspect 1.29:1) at 52% utilization. This is an estimate from the planned cell count. The outline is fixed at RTL freeze from the measured cell area and is given by the LEF.
+The core is 2,480.16 x 1,920.24 um (aspect 1.29:1) inside a die of 2,500.32 x 1,942.92 um, set at RTL freeze from the measured cell area. The LEF gives the outline and the pins.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +127,42 @@ The insertion delay of each clock is measured from the clock pin of the block to
      -
      -
 
+Measured on the routed block with extracted parasitics (run r08, ``checks/clocks.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - Insertion at slow, min to max
+     - Skew at slow
+     - Typical, min to max
+     - Fast, min to max
+   * - clk_link
+     - func, capture
+     - 2.132 to 2.554 ns
+     - 0.422 ns
+     - 1.385 to 1.625 ns
+     - 0.966 to 1.108 ns
+   * - clk_core
+     - func, capture
+     - 2.082 to 2.488 ns
+     - 0.407 ns
+     - 1.344 to 1.568 ns
+     - 0.920 to 1.069 ns
+   * - clk_cfg
+     - func
+     - 1.968 to 2.036 ns
+     - 0.069 ns
+     - 1.268 to 1.313 ns
+     - 0.876 to 0.907 ns
+   * - scan_clk
+     - shift
+     - 1.867 to 2.280 ns
+     - 0.413 ns
+     - 1.215 to 1.455 ns
+     - 0.856 to 0.998 ns
+
 clk_link comes from the root that also clocks the receiver and serializer macros. The insertion window of the block stands for the internal clock delay of those macros, so the chip tree must bring the root to the clk_link pin of the block with the same delay as to the clock pins of the macros. The gates and muxes of the clock controllers sit inside the block at its clock roots and are part of the insertion delay. clk_core, clk_cfg and scan_clk are asynchronous to clk_link and to each other.
 
 Each SDC creates the clocks on their ports under the port names, with no generated clocks. The crossings between domains carry the bounds given in *Tumen-DC design*, section Clocks. The port budgets are written against the mean clock arrival at the block's registers through the sign-off tool's sdc.tcl, which the files source, so the hand-off copies need that file or its arrival figures written in before they stand alone at the chip level.
@@ -156,7 +192,7 @@ Power
 
 The supply pins VDD and VSS are on TopMetal2, on horizontal straps across the block. The chip grid connects to them on TopMetal2. The SRAM array supply is joined to VDD inside the block.
 
-The block takes a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal2 pins held at the ideal supply, with the activity of the sustained workload. The drop of the chip grid up to these pins adds to this share and must be budgeted at chip level.
+The block takes a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal2 pins held at the ideal supply, with the activity of the sustained workload. Run r08 read 0.23% (2.78 mV) at 137.7 mW. The drop of the chip grid up to these pins adds to this share and must be budgeted at chip level.
 
 Reset and test sequencing
 -------------------------

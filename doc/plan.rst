@@ -350,7 +350,7 @@ The clock-to-output delay of the two-port SRAM is 6.56 ns at slow, 6.89 ns with 
 Outline
 ~~~~~~~
 
-The outline follows from 52% utilization, counted as standard cells and macros over the core area, in a rectangle of aspect at most 1.3:1. It was first sized from an estimate, then set at RTL freeze from the areas measured on the frozen RTL (synthesis of commit f1d012b, and the routed databases of runs r05 and r07).
+The outline follows from 52% utilization, counted as standard cells and macros over the core area, in a rectangle of aspect at most 1.3:1. It was first sized from an estimate, then set at RTL freeze from the areas measured on the frozen RTL (synthesis of commit f1d012b, and the routed database of run r08).
 
 .. list-table::
    :header-rows: 1
@@ -370,14 +370,14 @@ The outline follows from 52% utilization, counted as standard cells and macros o
    * - standard cells after scan, placement repair and tie cells
      - 1.092
      - detailed placement
-   * - standard cells after the clock tree, routing repairs and the ECO, without fill
-     - 1.21
+   * - standard cells after the clock tree, routing repairs and the ECO stages, without fill
+     - 1.223
      - routed database
    * - core at 52%
-     - 4.74
-     - (1.256 + 1.21) / 0.52
+     - 4.767
+     - (1.256 + 1.223) / 0.52
 
-The core is 2,480 x 1,920 um, 4.762 mm2 with an aspect of 1.29:1, which puts the routed design at 51.8%. Across it, two banks and the spine take 1,501 um, which leaves 979 um for the outer halos and the two strips. Down it, four banks and the threshold SRAM take 943 um, which leaves 977 um for halos, the two channels and the central band. The first estimate of 0.86 mm2 of cells gave a core of 2,290 x 1,780 um, on which the first placement read 58.2% (run r01).
+The core is 2,480 x 1,920 um, 4.762 mm2 with an aspect of 1.29:1, which puts the routed design at 52.04%, about 1,900 um2 of cells over the target. Across it, two banks and the spine take 1,501 um, which leaves 979 um for the outer halos and the two strips. Down it, four banks and the threshold SRAM take 943 um, which leaves 977 um for halos, the two channels and the central band. The first estimate of 0.86 mm2 of cells gave a core of 2,290 x 1,780 um, on which the first placement read 58.2% (run r01).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. ``signoff.csv`` holds the main figures of r05 as ``signoff run --record`` wrote them (timing, layout, logic and decks groups), for the sign-off's record check. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
+One row per run that reached a stage. ``signoff.csv`` holds the figures of r08 as ``signoff run --record`` wrote them in a full run, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` draws the final database of r08, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +78,12 @@ One row per run that reached a stage. ``signoff.csv`` holds the main figures of 
      - 0 router markers, DRC clean (main rules), LVS clean
      - 1.222
      - r07_clean_checkout_eco_rounds.rst
+   * - r08
+     - clean checkout to GDS, three ECO stages, sign-off and own checks
+     - +0.099
+     - 0
+     - +0.051
+     - 0
+     - 0 router markers, DRC clean (main rules), LVS clean
+     - 1.223
+     - r08_signoff_pass.rst
