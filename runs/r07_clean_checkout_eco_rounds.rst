@@ -3,6 +3,16 @@ r07: frozen RTL from a clean checkout, and the ECO rounds
 
 ``make signoff THREADS=8`` on a clean checkout of commit 6f1d99e, the first with the frozen RTL (packed FIFO storage). Synthesis to detailed routing ran from that commit in 4,308 s. Its ECO stopped twice on the faults listed in r06 and once more on an overlap, and each fix was committed and pulled before the ECO ran again; the later ECO stages were run by hand on the same routed database. The run served to close the ECO stages; the next run rebuilds all of it from one commit.
 
+The last RTL change
+-------------------
+
+Sign-off's rtl check had failed since r04 on 822 of 10,615 registers, nearly all FIFO storage words, while equiv passed. Yosys inferred a memory for the unpacked ``storage`` array of ``rtl/async_fifo.sv`` and widened neighbouring words into rows before mapping them to flip-flops, so that the flop named ``storage[1][k]`` held word 4. The check pairs registers by name, and ``points.txt`` showed it::
+
+  differs registers link[0].u_ingest.u_fifo.storage[1][0]
+  only in the final netlist: link[0].u_ingest.u_fifo.storage[0][34]
+
+Declared as a packed array, the storage infers no memory and every flop keeps the name of its word. The same flip-flop count came out, the bench, coverage and mutants were unchanged, and the rtl check passed on a synthesized and on a placed database, then on this run's routed one. This is the change at which the RTL was frozen (commit f1d012b).
+
 Before the ECO
 --------------
 
