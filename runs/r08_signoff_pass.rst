@@ -1,7 +1,7 @@
 r08: clean checkout to SIGNOFF PASS
 ===================================
 
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout with an empty HOME. The first invocation ran commit 830d2cd from synthesis to the ECO, which had been pulled up to commit 8f138ea before the stage began. It then stopped, because finish had meanwhile moved to the new last-fixes stage and the running make did not know that stage. The second invocation, on commit a786c05, ran the last-fixes stage, finish, GDS, the views, sign-off and the project's own checks. A third invocation on commit 146f76f reran finish onwards after the floorplan check found the macros unlocked (below). The figures below are from the second invocation's database, which differs from the third only in the macros' placement status.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout with an empty HOME. The first invocation ran commit 830d2cd from synthesis to the ECO, which had been pulled up to commit 8f138ea before the stage began. It then stopped, because finish had meanwhile moved to the new last-fixes stage and the running make did not know that stage. The second invocation, on commit a786c05, ran the last-fixes stage, finish, GDS, the views, sign-off and the project's own checks. A third invocation on commit 146f76f reran finish onwards after the floorplan check found the macros unlocked (below). The third invocation gave the same sign-off figures as the second, and the floorplan check then failed on utilization alone. ``runs/signoff.csv`` was written by the third.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ r08: clean checkout to SIGNOFF PASS
      - 2,144 s
    * - third
      - finish, GDS, views, sign-off, own checks
-     - see the README
+     - 1,757 s
 
 Another run shared the machine during the first invocation, so detailed routing (2,676 s) and the ECO (2,436 s) ran slower than alone.
 
@@ -103,6 +103,6 @@ Own checks
      - 1.867 / 2.050 / 2.280
      - 0.413
 
-The four-state, clock-controller and scan shift simulations passed, the last on the final netlist (12 chains, 10,631 flip-flops, every bit in order). ``checks/floorplan.tcl`` failed on two items: utilization read 52.04% (cells 1.223 mm2, macros 1.256 mm2) against the specification's 52%, and the nine macros were PLACED instead of locked, because the ECO stages release every locked cell while they legalize. finish now locks the macros again. The utilization miss of about 1,900 um2 stays in ``signoff/pending``.
+The four-state, clock-controller and scan shift simulations passed, the last on the final netlist (12 chains, 10,631 flip-flops, every bit in order). In the second invocation ``checks/floorplan.tcl`` failed on two items: utilization read 52.04% (cells 1.223 mm2, macros 1.256 mm2) against the specification's 52%, and the nine macros were PLACED instead of locked, because the ECO stages release every locked cell while they legalize. finish now locks the macros again, and in the third invocation only the utilization item failed. That miss of about 1,900 um2 stays in ``signoff/pending``.
 
 The clk_link domain sits 0.032 ns above its window floor at its earliest sink. The ECO centred it on 2.35 ns, and its routed wires moved it less than the 0.05 ns seen in r07.

@@ -10,7 +10,7 @@ Figures below come from run r08: `make signoff` on a clean checkout, whose last 
 
 Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.5% of lines and 96.4% of branches, 29 of 30 mutants caught over all modules and 19 of 20 in control logic, the two survivors explained in `doc/design_review.rst`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the scan shift, four-state and clock-controller simulations.
 
-Open: utilization 0.04 points over its target. A full `make signoff` in one uninterrupted invocation has not yet been timed: the r08 run took 6,530 s to the ECO and 2,144 s from there to the end, in separate invocations while its last stages were being written (see runs/r08).
+Open: utilization 0.04 points over its target. A full `make signoff` in one uninterrupted invocation has not yet been timed: the r08 run took 6,530 s from synthesis to the ECO, 2,144 s from the last ECO stage to the end, and 1,757 s for finish onwards again after a fix to finish, in three invocations while its last stages were being written (see runs/r08). CI (`make ci`) took 20 minutes on four threads with another run beside it.
 
 The RTL is frozen at commit f1d012b ("Declare the FIFO storage as a packed array"). Since then an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage and mutants on every landing.
 
