@@ -49,7 +49,7 @@ The tools are the ones installed on the project's machines: Yosys (with `read_sl
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the descriptor upset test, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check (also on a damaged copy, where it must fail), and the four-state, clock-controller and scan shift simulations (each also on a damaged input) |
 | `make place` | synthesis, floorplan, macros, pins, scan, power grid, placement, chains, reports |
 | `make cts clocks` | clock tree with repair, and the insertion and skew report |
-| `make route gds views` | routing, the two ECO stages, fill, GDS and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, the three-mode SDC) |
+| `make route gds views` | routing, the ECO on the routed database (two rounds, then a last-fixes stage), fill, GDS and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, the three-mode SDC) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks: floorplan and utilization, insertion delay and skew, four-state, clock-controller pulses and scan shift on the final netlist |
 | `make check-scan`, `check-occ`, `check-four-state` | the own simulations alone, and with `-damaged` their failing twins |
 
