@@ -90,3 +90,9 @@ max = 240
 figure = "bench_zs_lanes"
 min = 3
 max = 4
+
+# outline at rtl freeze: 2.42 to 2.48 mm2 of cells and macros at 52%, and the core margins
+[[goal]]
+figure = "die_area_um2"
+min = 4700000
+max = 4920000
