@@ -1,7 +1,7 @@
 Tumen-DC design review
 ======================
 
-The plan of Tumen-DC was reviewed against the requirements before design work began. Each finding below is a case that fails under the first plan, worked through with its numbers. The plan was then changed, and *Tumen-DC design* describes the result. Findings R1 to R16 come from the review, and N1 to N4 from a second reading of the corrected plan.
+The plan of Tumen-DC was reviewed against the requirements before design work began. Each finding below is a case that fails under the first plan, worked through with its numbers. The plan was then changed, and *Tumen-DC design* describes the result. Findings R1 to R16 come from the review, and N1 to N6 from a second reading of the corrected plan.
 
 Each finding names the testbench run (a +test= value) or flow run that will cover it. The state says what the latest run of that test or flow stage showed on the current design.
 
@@ -135,6 +135,12 @@ Each finding names the testbench run (a +test= value) or flow run that will cove
      - Each descriptor entry carries SEC-DED check bits and is corrected before use. Corrected and detected errors are counted.
      - descriptor
      - passes: make test-descriptors, 640 descriptors, and fails on a broken decoder
+   * - N5
+     - With five or six uplinks the first word after H0 on the highest uplink in use is a record word, and the records can pack into the idle word 0x3C3C3C3C there. A receiver that finds the start of a part by its first non-idle word would drop that word and misalign every later word of the part.
+     - moderate
+     - H0 opens every uplink's part. The testbench receiver opens a part at H0 alone, takes as many words as H0's record count gives its uplink, and skips idle words only between parts.
+     - striping, which drives records that place 0x3C3C3C3C right after H0 on the highest uplink at six and at five uplinks
+     - passes: both packets decode word for word against the reference model, and a scratch receiver that skips idle words after H0 fails on them. With four or fewer uplinks the word after H0 is a header or cannot take the idle value.
 
 Weaknesses found during implementation
 --------------------------------------

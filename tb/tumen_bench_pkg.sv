@@ -324,7 +324,8 @@ package tumen_bench_pkg;
       end
     endtask
 
-    // next part, opening with H0
+    // A part opens with H0, found by its marker, and holds the words that H0's record count gives its uplink.
+    // Idle words are skipped only while no part is open, because a record word can take the idle value.
     task wait_part_start(int k, output logic [31:0] h0, output real seen_ns);
       logic [7:0] value;
       logic [31:0] word;
@@ -591,6 +592,7 @@ package tumen_bench_pkg;
     string state;
     logic [31:0] words[$];
     expected_packet current;
+    int idle_openings;
 
     function new(tumen_model model, uplink_monitor uplinks, cfg_host cfg);
       this.model = model;
@@ -601,6 +603,7 @@ package tumen_bench_pkg;
       packet_seen_ns = 0.0;
       waiting = 1;
       state = "idle";
+      idle_openings = 0;
     endfunction
 
     // truncation by a full buffer
@@ -761,6 +764,13 @@ package tumen_bench_pkg;
       if (mismatched_words > 4) begin
         fail($sformatf("%s: %0d words differ in all", name, mismatched_words));
       end
+
+      // highest uplink opening with H0 and then an idle-valued record word
+      if (mismatched_words == 0 && uplink_count - 1 >= HEADER_WORDS && uplink_count < words.size() &&
+          words[uplink_count - 1] == IDLE_WORD) begin
+        idle_openings++;
+        note($sformatf("%s: uplink %0d sends H0, then record word %08h", name, uplink_count - 1, words[uplink_count - 1]));
+      end
       model.packet_seen(expected, words[0][2], words[0][3], count);
     endfunction
 
@@ -874,6 +884,7 @@ package tumen_bench_pkg;
     int plan_delay[LINKS];
     int plan_offset[LINKS];
     bit plan_quiet;
+    logic [31:0] plan_words[int];
     bit lock_expected[LINKS];
     longint next_slot;
     int event_number;
@@ -933,6 +944,7 @@ package tumen_bench_pkg;
         plan_delay[j] = 0;
         plan_offset[j] = 7;
       end
+      plan_words.delete();
     endfunction
 
     // random skew within a limit
@@ -987,6 +999,9 @@ package tumen_bench_pkg;
     function logic [31:0] channel_word(int position);
       logic [31:0] word;
       logic [15:0] limit;
+      if (plan_words.exists(position)) begin
+        return plan_words[position];
+      end
       word = random32();
       limit = model.threshold_register[position];
       if (plan_quiet) begin
@@ -1003,6 +1018,54 @@ package tumen_bench_pkg;
         default: ;
       endcase
       return word;
+    endfunction
+
+    // Channel words that make the first record word after H0 on the highest uplink the idle word. The survivors
+    // are given by position, the idle word is laid over their packed records, and every other position up to the
+    // last survivor is kept below its threshold. Only five or six uplinks can show it, because below that the
+    // word is a header word, and at four uplinks the second record would need a position above 239.
+    function void plan_idle_opening(int uplink_count, int survivors[$]);
+      logic [RECORD_BITS-1:0] records[$];
+      logic [RECORD_BITS-1:0] forced[$];
+      logic [31:0] packed_words[$];
+      logic [LINKS-1:0] enabled;
+      int target;
+      int next;
+
+      // survivors above every threshold, then the idle word laid over them
+      foreach (survivors[r]) begin
+        records.push_back({8'(survivors[r]), 2'(random32()), 3'b111, 13'(random32())});
+      end
+      pack_records(records, packed_words);
+      target = uplink_count - 1 - HEADER_WORDS;
+      if (target < 0 || target >= packed_words.size()) begin
+        fail($sformatf("bench: %0d survivors give no record word %0d", survivors.size(), target));
+        return;
+      end
+      packed_words[target] = IDLE_WORD;
+      unpack_records(packed_words, 0, records.size(), forced);
+
+      enabled = control_fields(model.control_register).link_enable;
+      next = 0;
+      for (int q = 0; q <= survivors[survivors.size() - 1]; q++) begin
+        logic [15:0] limit;
+        limit = model.threshold_register[q];
+        if (!enabled[q % LINKS]) begin
+          continue;
+        end
+        if (next < survivors.size() && q == survivors[next]) begin
+          if (forced[next][25:18] != 8'(q) || forced[next][15:0] < limit) begin
+            fail($sformatf("bench: survivor %0d cannot carry the idle word (record %07h)", q, forced[next]));
+          end
+          plan_words[q] = {14'(random32()), forced[next][17:0]};
+          next++;
+        end else begin
+          plan_words[q] = {16'(random32()), 16'(random_range(0, int'(limit) - 1))};
+        end
+      end
+      if (next != survivors.size()) begin
+        fail($sformatf("bench: %0d of %0d survivors lie on enabled links", next, survivors.size()));
+      end
     endfunction
 
     function logic [31:0] without_idle_bytes(logic [31:0] word);
@@ -2163,10 +2226,26 @@ package tumen_bench_pkg;
       next_slot = links.slot_after($realtime + 800.0);
     endtask
 
+    // idle-valued record word after H0 on the highest uplink, with links 0 and 3 enabled
+    task send_idle_opening(int uplink_count, int survivors[$]);
+      event_record record;
+      int seen;
+      set_uplinks_idle(uplink_count, 6'h09, 1);
+      seen = scoreboard.idle_openings;
+      plan_clear();
+      plan_idle_opening(uplink_count, survivors);
+      send_event(2, 1, record);
+      wait_checked(record.index);
+      if (scoreboard.idle_openings != seen + 1) begin
+        fail($sformatf("event %0d: uplink %0d did not send the idle value as its first record word", record.index,
+                       uplink_count - 1));
+      end
+    endtask
+
     task test_striping();
       event_record record;
       for (int k = 0; k < WORDS_PER_PACKET; k++) begin
-        write_thresholds(LINKS * k, LINKS * k, 1);
+        write_thresholds(LINKS * k, LINKS * k + 3, 3);
       end
       set_uplinks_idle(UPLINKS, 6'h01, 1);
       for (int i = 0; i < 4; i++) begin
@@ -2175,6 +2254,8 @@ package tumen_bench_pkg;
         send_event(2, 1, record);
       end
       plan_quiet = 0;
+      send_idle_opening(6, '{0, 3, 6, 15});
+      send_idle_opening(5, '{0, 12, 195});
       set_uplinks_idle(3, 6'h3F, 0);
       for (int i = 0; i < 2; i++) begin
         plan_clear();
