@@ -39,8 +39,11 @@ module async_fifo #(
   logic [POINTER_WIDTH-1:0] wr_pointer_following;
   logic [DEPTH-1:0]         wr_select;
   logic [POINTER_WIDTH-1:0] wr_staged;
-  logic [POINTER_WIDTH-1:0] wr_gray;
+  logic [2:0][POINTER_WIDTH-1:0] rd_gray_copies;
   logic [POINTER_WIDTH-1:0] rd_gray_synced;
+  logic                     rd_gray_split;
+  logic                     wr_pointer_mismatch;
+  logic                     wr_publish_mismatch;
   logic                     wr_accept;
   logic                     wr_store;
   logic                     wr_load;
@@ -55,8 +58,11 @@ module async_fifo #(
   logic [DEPTH-1:0]         rd_select;
   logic [WIDTH-1:0]         rd_word;
   logic [POINTER_WIDTH-1:0] rd_staged;
-  logic [POINTER_WIDTH-1:0] rd_gray;
+  logic [2:0][POINTER_WIDTH-1:0] wr_gray_copies;
   logic [POINTER_WIDTH-1:0] wr_gray_synced;
+  logic                     wr_gray_split;
+  logic                     rd_state_mismatch;
+  logic                     rd_publish_mismatch;
   logic                     rd_available;
   logic                     rd_load;
   logic                     rd_valid_following;
@@ -101,7 +107,7 @@ module async_fifo #(
     .load(wr_load),
     .d(wr_pointer_next),
     .q(wr_pointer),
-    .mismatch(wr_mismatch)
+    .mismatch(wr_pointer_mismatch)
   );
 
   // slot select and gray pointer, registered from the vote
@@ -145,18 +151,44 @@ module async_fifo #(
 
   assign wr_freeze = wr_stopped && (wr_running_synced || (|wr_running_history));
 
-  // wr_freeze can rise anywhere in the cycle, safe while wr_staged and wr_gray differ in one bit
-  always_ff @(posedge wr_clk) begin
-    if (!wr_freeze) begin
-      wr_gray <= wr_staged;
+  // Three published copies, each with its own synchronizer and voted after them, so that an
+  // upset in one register or synchronizer stage never shows the reader a pointer it has not
+  // reached. The first copy is staged in wr_staged. wr_freeze can rise anywhere in the cycle,
+  // which is safe while a staged copy and its published copy differ in one bit.
+  for (genvar copy = 0; copy < 3; copy++) begin : wr_publish
+    logic [POINTER_WIDTH-1:0] staged;
+    logic [POINTER_WIDTH-1:0] gray_copy;
+
+    if (copy == 0) begin : shared
+      assign staged = wr_staged;
+    end else begin : own
+      (* keep *)
+      always_ff @(posedge wr_clk) begin
+        staged <= gray(wr_pointer_following);
+      end
     end
+
+    (* keep *)
+    always_ff @(posedge wr_clk) begin
+      if (!wr_freeze) begin
+        gray_copy <= staged;
+      end
+    end
+
+    sync_bit #(.WIDTH(POINTER_WIDTH)) u_sync (
+      .clk(rd_clk),
+      .rst_n(rd_rst_n[copy]),
+      .d(gray_copy),
+      .q(wr_gray_copies[copy])
+    );
   end
 
-  sync_bit #(.WIDTH(POINTER_WIDTH)) u_sync_rd_gray (
-    .clk(wr_clk),
-    .rst_n(wr_rst_n[0]),
-    .d(rd_gray),
-    .q(rd_gray_synced)
+  tmr_vote #(.WIDTH(POINTER_WIDTH)) u_wr_gray_vote (
+    .a(wr_gray_copies[0]),
+    .b(wr_gray_copies[1]),
+    .c(wr_gray_copies[2]),
+    .y(wr_gray_synced),
+    .mismatch(wr_gray_split)
   );
 
   // reader halted
@@ -201,7 +233,7 @@ module async_fifo #(
     .load(rd_state_load),
     .d(rd_state_next),
     .q(rd_state),
-    .mismatch(rd_mismatch)
+    .mismatch(rd_state_mismatch)
   );
 
   // slot select, gray pointer and valid, registered from the vote
@@ -246,17 +278,60 @@ module async_fifo #(
 
   assign rd_freeze = rd_stopped && (rd_running_synced || (|rd_running_history));
 
-  always_ff @(posedge rd_clk) begin
-    if (!rd_freeze) begin
-      rd_gray <= rd_staged;
+  for (genvar copy = 0; copy < 3; copy++) begin : rd_publish
+    logic [POINTER_WIDTH-1:0] staged;
+    logic [POINTER_WIDTH-1:0] gray_copy;
+
+    if (copy == 0) begin : shared
+      assign staged = rd_staged;
+    end else begin : own
+      (* keep *)
+      always_ff @(posedge rd_clk) begin
+        staged <= gray(rd_pointer_following);
+      end
     end
+
+    (* keep *)
+    always_ff @(posedge rd_clk) begin
+      if (!rd_freeze) begin
+        gray_copy <= staged;
+      end
+    end
+
+    sync_bit #(.WIDTH(POINTER_WIDTH)) u_sync (
+      .clk(wr_clk),
+      .rst_n(wr_rst_n[copy]),
+      .d(gray_copy),
+      .q(rd_gray_copies[copy])
+    );
   end
 
-  sync_bit #(.WIDTH(POINTER_WIDTH)) u_sync_wr_gray (
-    .clk(rd_clk),
-    .rst_n(rd_rst_n[0]),
-    .d(wr_gray),
-    .q(wr_gray_synced)
+  tmr_vote #(.WIDTH(POINTER_WIDTH)) u_rd_gray_vote (
+    .a(rd_gray_copies[0]),
+    .b(rd_gray_copies[1]),
+    .c(rd_gray_copies[2]),
+    .y(rd_gray_synced),
+    .mismatch(rd_gray_split)
   );
+
+  // disagreement of the synchronized copies
+  // Copies of one crossing may resolve a changing bit a cycle apart, so only a disagreement
+  // in two successive cycles is counted.
+  logic wr_gray_split_previous;
+  logic rd_gray_split_previous;
+
+  always_ff @(posedge rd_clk) begin
+    wr_gray_split_previous <= wr_gray_split;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    rd_gray_split_previous <= rd_gray_split;
+  end
+
+  assign rd_publish_mismatch = wr_gray_split & wr_gray_split_previous;
+  assign wr_publish_mismatch = rd_gray_split & rd_gray_split_previous;
+
+  assign wr_mismatch = wr_pointer_mismatch | wr_publish_mismatch;
+  assign rd_mismatch = rd_state_mismatch | rd_publish_mismatch;
 
 endmodule

@@ -55,8 +55,8 @@ reason = "four-phase levels of the register port channels"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["link[*].u_ingest.u_fifo.rd_gray", "link[*].u_ingest.u_fifo.u_sync_wr_gray.d", "u_fast_cmd.u_queue.rd_gray", "u_fast_cmd.u_queue.u_sync_wr_gray.d", "uplink[*].u_uplink.u_fifo.rd_gray", "uplink[*].u_uplink.u_fifo.u_sync_wr_gray.d"]
-reason = "Gray-coded FIFO pointers, one bit changing per step"
+from = ["link[*].u_ingest.u_fifo.rd_publish[*].gray_copy", "link[*].u_ingest.u_fifo.wr_publish[*].gray_copy", "u_fast_cmd.u_queue.rd_publish[*].gray_copy", "u_fast_cmd.u_queue.wr_publish[*].gray_copy", "uplink[*].u_uplink.u_fifo.rd_publish[*].gray_copy", "uplink[*].u_uplink.u_fifo.wr_publish[*].gray_copy"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, three copies each voted after its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
