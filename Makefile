@@ -200,7 +200,7 @@ test-descriptors:
 	@grep -q "^BENCH PASS" build/tests/desc_queue.log && ! grep -q "BENCH FAIL" build/tests/desc_queue.log
 
 # Every step runs, and the last line counts them, so a failure shows beside what passed.
-CI_STEPS := function descriptors flow early floorplan damaged simulation simulation-damaged
+CI_STEPS := function descriptors fifo flow early floorplan damaged simulation simulation-damaged
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -214,6 +214,7 @@ ci:
 ci-function:
 	signoff run signoff/tumen_dc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
 ci-descriptors: test-descriptors
+ci-fifo: test-fifo test-fifo-damaged
 ci-flow: flow-ci
 ci-early: $(FLOW_DIR)/7_chains.odb
 	signoff run signoff/tumen_dc.toml --early $(FLOW_DIR)/7_chains.odb --out build/ci/early -j $(THREADS)
@@ -231,6 +232,9 @@ ci-simulation-damaged: build/simchecks/7_chains.v
 
 # own simulation checks
 include checks/sim.mk
+
+# asynchronous FIFO upsets, unit level
+include tests/fifo.mk
 
 # routing, GDS, hand-off views and sign-off
 include flow/route.mk
