@@ -141,6 +141,12 @@ Each finding names the testbench run (a +test= value) or flow run that will cove
      - H0 opens every uplink's part. The testbench receiver opens a part at H0 alone, takes as many words as H0's record count gives its uplink, and skips idle words only between parts.
      - striping, which drives records that place 0x3C3C3C3C right after H0 on the highest uplink at six and at five uplinks
      - passes: both packets decode word for word against the reference model, and a scratch receiver that skips idle words after H0 fails on them. With four or fewer uplinks the word after H0 is a header or cannot take the idle value.
+   * - N6
+     - Each asynchronous FIFO published its Gray pointer from one register through one synchronizer, reset by one reset copy. A single upset in that register or in a synchronizer stage makes an empty FIFO look non-empty for a cycle (or a full one look free), so the reader takes a stale word, or the writer overwrites an unread one, and the pointers never agree again.
+     - serious
+     - Each side publishes three copies, each loaded from its own staged register (the first from the staged register that the storage enables already use) and synchronized by its own synchronizer under its own reset copy. The three are voted after the synchronizers. A disagreement of the synchronized copies in two successive cycles is counted with the pointer voter mismatches, so the one-cycle spread of copies that resolve a changing bit apart is not counted.
+     - make test-fifo (tests/async_fifo_tb.sv): three FIFOs with the ingest, L1A-queue and uplink parameters at the real clock periods, 132 trials each, with single upsets in every staged, published and synchronizer register of each copy, reset-copy glitches, one-sided resets with the other side's clear on time or a cycle late, and held upsets that must raise the mismatch outputs
+     - passes on three seeds, and fails on a twin that takes the write pointer from one copy (make test-fifo-damaged). On the single-register FIFO 30 to 35 trials of 132 failed for each FIFO. Not covered: two upsets at once, upsets during a freeze or a reset, upsets in the triplicated pointer registers, metastability and a real one-cycle spread of the copies, other clock ratios, and the spacing of the published copies in the layout (only the pointer copies are held 10 um apart). The bench instantiates the FIFO alone, so it adds nothing to the sign-off's coverage and mutant checks.
 
 Weaknesses found during implementation
 --------------------------------------
@@ -154,13 +160,13 @@ These were found by reasoning, unit benches or the mutant runs after the review,
    * - Weakness
      - State
    * - After one side of an asynchronous FIFO resets, the other side could see the published Gray pointer fall back a cycle before its own clear, and take a stale head word.
-     - Each side freezes its published pointer for five clk_link or three clk_core cycles after its reset or clear. The argument rests on the 75 ns minimum reset pulse, and only an uncommitted unit bench with a slowed clear has shown it.
+     - Each side freezes its published pointer for five clk_link or three clk_core cycles after its reset or clear. The argument rests on the 75 ns minimum reset pulse. The FIFO unit bench (make test-fifo) resets one side for 75 to 150 ns at every read-pointer position with the other side's clear on time or a cycle late, and no word is lost, repeated or stale. In scratch runs of that bench the clear could come up to four cycles late before a check failed.
    * - Truncation by a full buffer cannot be reached from the ports, because the descriptor queue fills first (at most 17 events of 240 records, 4,080 of 4,096).
      - The truncation logic stays as specified and is uncovered by the testbench.
    * - The voter disagreement counters cannot be moved from the ports in functional mode, because no port can upset one copy, and a copy that misses its reset is rewritten from the vote while its domain is still held.
      - The capture run resets the link and core domains in capture mode, where no clock runs until the trigger, and reads LINK_VOTER and CORE_VOTER after two pulses, so a copy that missed its reset is counted. This catches the mutant that removes the reset of one copy. The counters' increment lines stay uncovered, since a correct design never disagrees.
    * - Mutants in the FIFO pointer-freeze logic survived a mutant run.
-     - A write pointer published too long after a link reset is caught by reset_link, which resets the link domain a few words into a packet. Two survivors remain, each unobservable at the ports: the rd_halted term of the uplink FIFO's read stop matters only when one reset synchronizer copy is upset, and a read-side hold that lasts the whole reset only delays the packer by up to three core cycles after a link reset, which the specification leaves free.
+     - A write pointer published too long after a link reset is caught by reset_link, which resets the link domain a few words into a packet. Two survivors remain, each unobservable at the ports: the rd_halted term of the uplink FIFO's read stop matters only when one reset synchronizer copy is upset, and a read-side hold that lasts the whole reset only delays the packer by up to three core cycles after a link reset, which the specification leaves free. Applied by hand to the FIFO unit bench, the second is caught (the writer is refused as full with no word pending after a reset at read position 7 or 8), and the first is not, since it only adds a stall of one or two cycles after a reset-copy glitch.
    * - A link that stops inside a packet holds the event builder until its next header; there is no time-out inside a packet.
      - As specified.
    * - Capture mode gets no hold repair of its own, because adding modes in one OpenROAD session crashed while it set layer RC. Its constraints differ from functional mode only at the register and scan ports.
