@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 FLOW_DIR ?= build/flow
-CORE_SIZE ?= 2480 1920
+CORE_SIZE ?= 2486.4 1931.58
 MODES := func shift capture
 
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
@@ -17,7 +17,7 @@ export QT_QPA_PLATFORM := offscreen
 LOGS := $(FLOW_DIR)/logs
 STAMPS := $(FLOW_DIR)/stamps
 SDC := constraints/common.sdc $(MODES:%=constraints/%.sdc)
-OPENROAD_COMMON := flow/load.tcl constraints/common.sdc constraints/func.sdc
+OPENROAD_COMMON := flow/load.tcl flow/rc.tcl constraints/common.sdc constraints/func.sdc
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a hash of the
 # inputs and is rewritten only when the hash differs, so make compares stamps, not files.
@@ -173,11 +173,30 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # own checks of the placed design against the floorplan and scan targets
-.PHONY: check-floorplan check-floorplan-damaged test-descriptors ci
+.PHONY: check-floorplan check-floorplan-bounds check-floorplan-damaged test-descriptors ci
 CHECK_DATABASE ?= $(FLOW_DIR)/8_detail_place.odb
+
+# The final database is held to the specification's 51.5% to 52%. A placed database has
+# not yet had the tree and the repairs after placement, so its lower bound is looser.
+UTILIZATION_MIN ?= 49.5
+export UTILIZATION_MIN
 
 check-floorplan: $(CHECK_DATABASE)
 	DATABASE=$(CHECK_DATABASE) openroad -no_init -no_splash -exit checks/floorplan.tcl
+
+# The utilization item must fail on a copy with 2% of the core's area in buffers removed,
+# and on one with the top 4% of its rows removed.
+check-floorplan-bounds: $(CHECK_DATABASE)
+	@mkdir -p build/checks
+	@for side in below above; do \
+	  DATABASE=$(CHECK_DATABASE) DAMAGED=build/checks/$$side.odb SIDE=$$side \
+	    openroad -no_init -no_splash -exit checks/floorplan_bounds.tcl > build/checks/$$side.log 2>&1 || exit 1; \
+	  DATABASE=build/checks/$$side.odb openroad -no_init -no_splash -exit checks/floorplan.tcl \
+	    > build/checks/$$side.check.log 2>&1; \
+	  if grep -E "^FAIL utilization" build/checks/$$side.check.log; then \
+	    echo "utilization check failed $$side its bounds, as it must"; \
+	  else echo "utilization check passed a database $$side its bounds"; exit 1; fi; \
+	done
 
 # the same check must fail on a copy with a turned bank and two copies of one bit side by side
 check-floorplan-damaged: $(CHECK_DATABASE)
@@ -219,7 +238,7 @@ ci-flow: flow-ci
 ci-early: $(FLOW_DIR)/7_chains.odb
 	signoff run signoff/tumen_dc.toml --early $(FLOW_DIR)/7_chains.odb --out build/ci/early -j $(THREADS)
 ci-floorplan: check-floorplan
-ci-damaged: check-floorplan-damaged
+ci-damaged: check-floorplan-damaged check-floorplan-bounds
 
 # own simulations: four-state on the RTL, controller pulses on the synthesized netlist, and
 # scan shift on the chains as stitched in placement

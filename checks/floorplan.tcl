@@ -48,9 +48,11 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set utilization_limit [expr {[info exists ::env(UTILIZATION_MAX)] ? $::env(UTILIZATION_MAX) : 52.0}]
-check utilization [expr {$utilization <= $utilization_limit}] \
-  [format "%.1f%% (cells %.3f mm2, macros %.3f mm2, limit %.1f%%)" $utilization [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] $utilization_limit]
+set utilization_min [expr {[info exists ::env(UTILIZATION_MIN)] ? $::env(UTILIZATION_MIN) : 51.5}]
+set utilization_max [expr {[info exists ::env(UTILIZATION_MAX)] ? $::env(UTILIZATION_MAX) : 52.0}]
+check utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
+  [format "%.2f%% (cells %.3f mm2, macros %.3f mm2, bounds %.1f%% to %.1f%%)" $utilization \
+    [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] $utilization_min $utilization_max]
 
 # macros: eight banks and the threshold SRAM, orientation by row
 set expected_orient {0 R0 1 R0 2 MX 3 MX 4 R0 5 R0 6 MX 7 MX}

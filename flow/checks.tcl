@@ -6,6 +6,7 @@ set stage $::env(CHECK_STAGE)
 read_db $flow_dir/$stage.odb
 tee -variable sdc_log [list read_sdc constraints/$mode.sdc]
 source $platform/setRC.tcl
+source $flow_scripts/rc.tcl
 estimate_parasitics -placement
 
 set problems {}

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage 8_detail_place
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+# Triplicated copies are locked once separated, and a wider flop in their place can't be
+# legalized, so flops keep their size from here to routing.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbpq_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -136,11 +138,14 @@ dict for {macro terms} $macros {
 legalize
 
 # IHP's fanout limit of 8 binds the clock nets too: leaf clusters of at most 8 sinks and a
-# buffer every 400 um inside each region tree.
+# buffer every 400 um inside each region tree. A leaf drives at most 8 clock pins within
+# 50 um, which a buf_4 does within the slew limit. Left to choose, the builder put a buf_16
+# at every leaf, 2,000 of them and 4% of the cell area.
 set region_nets [lmap {region entry} $regions {[[[lindex $entry 1] findITerm X] getNet] getName}]
 with_cells_released {
   clock_tree_synthesis -clk_nets [join $region_nets] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 -distance_between_buffers 400
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 -distance_between_buffers 400 \
+    -sink_clustering_buffer sg13g2_buf_4
 }
 
 # The tree builder leaves a few branch nets above the fanout limit. Their loads are

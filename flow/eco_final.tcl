@@ -81,21 +81,11 @@ foreach inst [$block getInsts] {
 }
 
 # repairs at sign-off's parasitics
-# Changed nets are estimated from the global routes, with the same capacitance spread.
+# Changed nets are estimated from the global routes with the layer figures of flow/rc.tcl.
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-set tech [ord::get_db_tech]
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set scene [sta::find_scene $corner]
-  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    set layer [$tech findLayer $name]
-    est::set_layer_rc_cmd $layer $scene [est::layer_resistance $layer $scene] \
-      [expr {$scale * [est::layer_capacitance $layer $scene]}]
-  }
-}
-
 global_route -start_incremental
 
 # Repair on a routed database legalizes every buffer that it inserts, which needs the

@@ -9,14 +9,15 @@ read_verilog $flow_dir/synth/$top.v
 link_design $top
 read_sdc $flow_sdc
 source $platform/setRC.tcl
+source $flow_scripts/rc.tcl
 
 # Outline from the measured area. The margins are whole sites and rows, so that the
 # tracks below fall on the cells' pin grid.
 lassign $::env(CORE_SIZE) core_width core_height
 set core_width [expr {round($core_width / 0.48) * 0.48}]
 set core_height [expr {round($core_height / 3.78) * 3.78}]
-set margin_x 10.08
-set margin_y 11.34
+set margin_x 5.28
+set margin_y 7.56
 initialize_floorplan \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
@@ -45,10 +46,11 @@ close $names
 # and dont_touch cells are untouched.
 remove_buffers
 
-# one tie cell per load, next to it
+# Tie cells shared by up to eight loads, the kit's fanout limit. Most loads are the reset
+# pins of flip-flops without a reset. Detailed placement regroups them by location.
 set tie_lib [get_name [get_property [lindex [get_lib_cells sg13g2_tielo] 0] library]]
-repair_tie_fanout -separation 2 $tie_lib/sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2 $tie_lib/sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 -max_fanout 8 $tie_lib/sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 -max_fanout 8 $tie_lib/sg13g2_tiehi/L_HI
 
 report_design_area
 save_stage 1_floorplan

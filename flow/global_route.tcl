@@ -3,7 +3,9 @@ set ::clock_tree_built 1
 load_stage 9_cts
 set_propagated_clock [all_clocks]
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+# Triplicated copies are locked once separated, and a wider flop in their place can't be
+# legalized, so flops keep their size from here to routing.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbpq_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # Metal2 carries most pin access, so it is derated hardest. The same figures were used
 # for the placer's congestion estimate.
@@ -14,25 +16,15 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 tee -variable route_log {global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose}
 
-# Repair with global-route parasitics, at the capacitance that sign-off extracts: the
-# kit's rules are nominal, and sign-off spreads them by 12%, up at the slow corner and
-# down at the fast one. The platform's figures correlate with the nominal rules.
-set tech [ord::get_db_tech]
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set scene [sta::find_scene $corner]
-  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    set layer [$tech findLayer $name]
-    est::set_layer_rc_cmd $layer $scene [est::layer_resistance $layer $scene] \
-      [expr {$scale * [est::layer_capacitance $layer $scene]}]
-  }
-}
-
+# Repair with global-route parasitics, whose layer figures flow/rc.tcl fits to sign-off's
+# extraction at each corner. On the worst paths the estimate still read about 0.04 ns
+# better than extraction (run r09), hence the setup margin.
 # As in the earlier stages, case analysis is released so that shift paths get hold repair.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {test_mode scan_en}]
 global_route -start_incremental
 with_cells_released repair_design
-repair_timing -setup -max_utilization 70
+repair_timing -setup -setup_margin 0.05 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
 connect_supplies
 detailed_placement

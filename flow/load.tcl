@@ -1,4 +1,5 @@
 set top tumen_dc
+set flow_scripts [file dirname [file normalize [info script]]]
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 file mkdir $report_dir
@@ -25,6 +26,7 @@ proc load_stage {stage} {
   read_db $::flow_dir/$stage.odb
   read_sdc $::flow_sdc
   source $::platform/setRC.tcl
+  source $::flow_scripts/rc.tcl
 }
 
 proc save_stage {stage} {

@@ -15,6 +15,7 @@ if {$tree_built} {
 }
 read_sdc constraints/$mode.sdc
 source $platform/setRC.tcl
+source $flow_scripts/rc.tcl
 estimate_parasitics -placement
 if {$tree_built} {
   set_propagated_clock [all_clocks]

@@ -87,3 +87,12 @@ One row per run that reached a stage. ``signoff.csv`` holds the figures of r08 a
      - 0 router markers, DRC clean (main rules), LVS clean
      - 1.223
      - r08_signoff_pass.rst
+   * - r09
+     - parasitic correlation on a routed database of an earlier run (no new layout)
+     - -0.763 extracted
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not judged
+     - r09_rc_correlation.rst
