@@ -38,6 +38,45 @@ All views are built by make from one routed database.
 
 The kit characterizes the SRAM macros at -55 C for the fast corner, while the standard cells use -40 C. The fast views of the block combine the two.
 
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views/`` from the final database ``build/flow/final/tumen_dc.odb``. Every corner and every mode is written in an OpenROAD session of its own, because one session with several corners would give every view the slow corner's clock-to-output, and an SDC can't be unloaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - View
+     - Made by
+     - Content
+   * - GDS
+     - ``make gds``, ``flow/gds.py``
+     - the final DEF in KLayout with the kit's cell and SRAM layouts merged
+   * - LEF
+     - ``flow/views.tcl``, typical session
+     - ``write_abstract_lef -bloat_occupied_layers``: outline, signal pins, VDD and VSS pins on the TopMetal2 straps, and an obstruction over the whole outline on Metal1 to TopMetal2
+   * - Liberty
+     - ``flow/views.tcl``, one session per corner
+     - ``write_timing_model`` of the functional mode: setup and hold of each input against its clock, clock to output, and the minimum and maximum clock tree path (insertion delay) of clk_link, clk_core and clk_cfg
+   * - netlist
+     - ``flow/views.tcl``, typical session
+     - Verilog of the final database without fill cells and without supply connections
+   * - SPEF
+     - ``flow/views.tcl``, one session per corner
+     - OpenRCX extraction with the kit's rules, capacitance scaled by 1.12 at slow and 0.88 at fast
+   * - SDC
+     - ``flow/handoff_sdc.tcl``, one session per mode
+     - stand-alone constraints of func, shift and capture
+
+The Liberty models leave out port drivers, port loads and derates, so the chip applies its own. The test modes are described by their SDCs only.
+
+The constraints in ``constraints/`` count the port budgets from the mean clock arrival at the registers through the sign-off tool's sdc.tcl, which they source and which the chip cannot read. ``flow/handoff_sdc.tcl`` reads each mode's SDC on the final database with the slow SPEF, so that ``at_mean_arrival`` picks for each clock the register nearest its mean arrival. The script then writes the mode's file with common.sdc in line, sdc.tcl left out and each budget given that register's clock pin as ``-reference_pin``. A comment beside each budget gives the mean arrival. Clocks, uncertainties, case analysis, derates, drivers, loads and exceptions are copied unchanged, and ``set_propagated_clock`` is added as in sign-off. The first lines of each file name the script and the database with its SHA-256. Note that the reference registers are chosen at the slow corner. At typical and fast, sign-off may pick another register near the mean, so the port slacks there can differ from sign-off by the spread between the two registers.
+
+``make check-handoff`` reads each hand-off SDC in a fresh ``sta`` session with ``checks/handoff_read.tcl``. The session reads nothing but the hand-off netlist, one corner's SPEF, the kit's Liberty of that corner for the cells and both SRAMs, and the SDC. It fails on any warning or error while these are read, and on any ``source`` or ``proc`` in the SDC, and it reports the worst setup and hold slack of the mode at slow and at fast. At slow, the constraints as read (``write_sdc``) must equal those that the generator read from the sign-off SDC. ``make check-handoff-damaged`` runs the same read on the functional SDC as sign-off reads it, which still sources sdc.tcl, and succeeds only when that read fails.
+
+The SRAMs are timed from the kit's Liberty at every corner. Extraction sees them only through the kit's abstract LEF, which gives their pins and obstructions but not their inner metal. The parasitics of the wires over and beside the macros are therefore estimates, and so are the slacks, port timing and insertion delays that include those wires.
+
 Outline and pins
 ----------------
 
@@ -165,7 +204,7 @@ Measured on the routed block with extracted parasitics (run r08, ``checks/clocks
 
 clk_link comes from the root that also clocks the receiver and serializer macros. The insertion window of the block stands for the internal clock delay of those macros, so the chip tree must bring the root to the clk_link pin of the block with the same delay as to the clock pins of the macros. The gates and muxes of the clock controllers sit inside the block at its clock roots and are part of the insertion delay. clk_core, clk_cfg and scan_clk are asynchronous to clk_link and to each other.
 
-Each SDC creates the clocks on their ports under the port names, with no generated clocks. The crossings between domains carry the bounds given in *Tumen-DC design*, section Clocks. The port budgets are written against the mean clock arrival at the block's registers through the sign-off tool's sdc.tcl, which the files source, so the hand-off copies need that file or its arrival figures written in before they stand alone at the chip level.
+Each SDC creates the clocks on their ports under the port names, with no generated clocks. The crossings between domains carry the bounds given in *Tumen-DC design*, section Clocks. The port budgets count from the mean clock arrival at the block's registers. The files in constraints/ find it through the sign-off tool's sdc.tcl, and the hand-off SDCs name the register nearest that mean as reference pin (see Hand-off views).
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ route: $(FINAL_DIR)/tumen_dc.odb
 gds: $(FINAL_DIR)/tumen_dc.gds
 views: $(CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.lib) $(CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef) \
   $(VIEWS_DIR)/tumen_dc.lef $(VIEWS_DIR)/tumen_dc.v $(VIEWS_DIR)/tumen_dc.gds \
-  $(VIEWS_DIR)/sdc/common.sdc $(MODES:%=$(VIEWS_DIR)/sdc/%.sdc)
+  $(MODES:%=$(VIEWS_DIR)/sdc/%.sdc)
 
 # global route, repair and antenna diodes
 $(STAMPS)/global_route: $(FLOW_DIR)/9_cts.odb FORCE
@@ -77,7 +77,9 @@ define run_views
 	  || { tail -20 $(LOGS)/views_$(1).log; exit 1; }
 endef
 
-$(STAMPS)/views_%: $(FINAL_DIR)/tumen_dc.odb FORCE
+# The stamps are named as targets, so that make does not take them for intermediate
+# files and rerun every session.
+$(CORNERS:%=$(STAMPS)/views_%): $(STAMPS)/views_%: $(FINAL_DIR)/tumen_dc.odb FORCE
 	$(call stamp,flow/views.tcl constraints/common.sdc constraints/func.sdc $<)
 $(VIEWS_DIR)/tumen_dc_%.lib $(VIEWS_DIR)/tumen_dc_%.spef: $(STAMPS)/views_%
 	$(call run_views,$*)
@@ -91,9 +93,56 @@ $(VIEWS_DIR)/tumen_dc.gds: $(FINAL_DIR)/tumen_dc.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each hand-off SDC is read back in a fresh sta session on the hand-off netlist, alone.
+# At the slow corner its constraints as read must equal the sign-off SDC's as the
+# generator read them.
+HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_VIEWS := $(VIEWS_DIR)/tumen_dc.v $(HANDOFF_CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef) $(MODES:%=$(VIEWS_DIR)/sdc/%.sdc)
+
+handoff_read = NETLIST=$(VIEWS_DIR)/tumen_dc.v SPEF=$(VIEWS_DIR)/tumen_dc_$(2).spef CORNER=$(2) SDC=$(1) SDC_DUMP=$(3) \
+  sta -no_init -no_splash -exit -threads $(THREADS) checks/handoff_read.tcl
+
+.PHONY: check-handoff check-handoff-damaged
+check-handoff: $(HANDOFF_VIEWS)
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for mode in $(MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    log=$(LOGS)/handoff_read_$${mode}_$$corner.log; \
+	    $(call handoff_read,$(VIEWS_DIR)/sdc/$$mode.sdc,$$corner,$(LOGS)/handoff_read_$${mode}_$$corner.sdc) \
+	      > $$log 2>&1 || { grep -E "^FAIL" $$log; status=1; continue; }; \
+	    tail -1 $$log; \
+	  done; \
+	  if cmp -s $(LOGS)/handoff_sdc_$$mode.signoff.sdc $(LOGS)/handoff_read_$${mode}_slow_1p08V_125C.sdc; then \
+	    echo "handoff sdc $$mode: constraints as read equal the sign-off SDC's"; \
+	  else \
+	    diff $(LOGS)/handoff_sdc_$$mode.signoff.sdc $(LOGS)/handoff_read_$${mode}_slow_1p08V_125C.sdc | head -10; \
+	    echo "handoff sdc $$mode: constraints as read differ from the sign-off SDC's"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The same read must fail on the functional SDC as sign-off reads it, which still sources
+# the sign-off tool's sdc.tcl.
+check-handoff-damaged: $(HANDOFF_VIEWS)
+	@mkdir -p $(LOGS)
+	@sed -e '/^source \[file join/{r constraints/common.sdc' -e 'd}' constraints/func.sdc > $(LOGS)/handoff_damaged.sdc
+	@if $(call handoff_read,$(LOGS)/handoff_damaged.sdc,slow_1p08V_125C,) > $(LOGS)/handoff_read_damaged.log 2>&1; then \
+	  echo "handoff read passed an SDC that sources sdc.tcl"; exit 1; \
+	else grep -E "^FAIL" $(LOGS)/handoff_read_damaged.log; echo "handoff read failed on the SDC that sources sdc.tcl, as it must"; fi
+
+# hand-off SDC of each mode, with the reference registers of at_mean_arrival written in
+HANDOFF_SPEF := $(VIEWS_DIR)/tumen_dc_slow_1p08V_125C.spef
+
+$(MODES:%=$(STAMPS)/handoff_sdc_%): $(STAMPS)/handoff_sdc_%: $(FINAL_DIR)/tumen_dc.odb $(HANDOFF_SPEF) FORCE
+	$(call stamp,flow/handoff_sdc.tcl constraints/common.sdc constraints/$*.sdc $< $(HANDOFF_SPEF))
+$(VIEWS_DIR)/sdc/%.sdc: $(STAMPS)/handoff_sdc_%
+	@mkdir -p $(LOGS)
+	@echo "handoff sdc $*: openroad flow/handoff_sdc.tcl, log $(LOGS)/handoff_sdc_$*.log"
+	@MODE=$* SDC_DUMP=$(LOGS)/handoff_sdc_$*.signoff.sdc /usr/bin/time -f "handoff_sdc_$* %e s" -a -o $(LOGS)/times.txt \
+	  openroad -no_init -no_splash -exit flow/handoff_sdc.tcl > $(LOGS)/handoff_sdc_$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/handoff_sdc_$*.log; exit 1; }
+	@grep "^sign-off SDC" $(LOGS)/handoff_sdc_$*.log
 
 # Sign-off of the final database, then the project's own checks on it. Every check runs
 # even when one fails. SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
@@ -103,15 +152,19 @@ signoff: $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.gds $(FLOW_DIR)/synth/t
 	@status=0; \
 	signoff run signoff/tumen_dc.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "floorplan: checks/floorplan.tcl, log $(LOGS)/signoff_floorplan.log"; \
-	DATABASE=$(FINAL_DIR)/tumen_dc.odb openroad -no_init -no_splash -exit checks/floorplan.tcl \
+	DATABASE=$(FINAL_DIR)/tumen_dc.odb UTILIZATION_MIN=51.5 openroad -no_init -no_splash -exit checks/floorplan.tcl \
 	  > $(LOGS)/signoff_floorplan.log 2>&1 || { grep -E "^FAIL" $(LOGS)/signoff_floorplan.log; status=1; }; \
+	grep -E "^(PASS|FAIL) utilization" $(LOGS)/signoff_floorplan.log; \
+	$(MAKE) --no-print-directory check-floorplan-bounds CHECK_DATABASE=$(FINAL_DIR)/tumen_dc.odb UTILIZATION_MIN=51.5 \
+	  > $(LOGS)/signoff_floorplan_bounds.log 2>&1 || status=1; \
+	tail -2 $(LOGS)/signoff_floorplan_bounds.log; \
 	echo "clocks: checks/clocks.tcl, log $(LOGS)/signoff_clocks.log"; \
 	DATABASE=$(FINAL_DIR)/tumen_dc.odb SPEF_slow=$(VIEWS_DIR)/tumen_dc_slow_1p08V_125C.spef \
 	  SPEF_typ=$(VIEWS_DIR)/tumen_dc_typ_1p20V_25C.spef SPEF_fast=$(VIEWS_DIR)/tumen_dc_fast_1p32V_m40C.spef \
 	  openroad -no_init -no_splash -exit checks/clocks.tcl > $(LOGS)/signoff_clocks.log 2>&1 \
 	  || { grep -E "^FAIL" $(LOGS)/signoff_clocks.log; status=1; }; \
 	tail -1 $(LOGS)/signoff_clocks.log; \
-	for check in four-state occ scan; do \
+	for check in four-state occ scan handoff handoff-damaged; do \
 	  echo "$$check: make check-$$check, log $(LOGS)/signoff_$$check.log"; \
 	  $(MAKE) --no-print-directory check-$$check > $(LOGS)/signoff_$$check.log 2>&1 || status=1; \
 	  tail -1 $(LOGS)/signoff_$$check.log; \
