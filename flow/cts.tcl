@@ -268,6 +268,7 @@ foreach domain {link core cfg} {
 # Port budgets follow the tree, so the constraints are read again now that it is built.
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+set_max_transition 1.5 [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

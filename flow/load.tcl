@@ -22,9 +22,13 @@ foreach master $macro_masters {
 # the flow times the main mode; sign-off reads every mode
 set flow_sdc constraints/func.sdc
 
+# The flow's transition limit is 1.5 ns against the kit's 2.51 ns. Drivers sized at the
+# kit's limit from estimates reached 1.35 to 2.07 ns once extracted, and weak gates left
+# on long wires took 1.3 to 2.5 ns of delay that timing repair did not remove.
 proc load_stage {stage} {
   read_db $::flow_dir/$stage.odb
   read_sdc $::flow_sdc
+  set_max_transition 1.5 [current_design]
   source $::platform/setRC.tcl
   source $::flow_scripts/rc.tcl
 }
