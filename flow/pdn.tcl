@@ -10,10 +10,11 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: Metal1 rails, TopMetal1 and TopMetal2 straps, block pins on TopMetal2
+# Core grid: Metal1 rails, TopMetal1 and TopMetal2 straps, block pins on TopMetal2. Only
+# TopMetal2 reaches the die edge, since a strap that does becomes a pin there.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
