@@ -185,7 +185,7 @@ check-floorplan: $(CHECK_DATABASE)
 	DATABASE=$(CHECK_DATABASE) openroad -no_init -no_splash -exit checks/floorplan.tcl
 
 # The utilization item must fail on a copy with 2% of the core's area in buffers removed,
-# and on one with the top 4% of its rows removed.
+# and on one with buffers of 3% of the core's area added.
 check-floorplan-bounds: $(CHECK_DATABASE)
 	@mkdir -p build/checks
 	@for side in below above; do \

@@ -21,13 +21,13 @@ if {$::env(SIDE) eq "below"} {
   }
 }
 
-# above: the top 4% of the rows removed, which shrinks the core
+# above: unplaced buffers added until the cells gain 3% of the core
 if {$::env(SIDE) eq "above"} {
-  set cut [expr {[$core yMax] - 0.04 * [$core dy]}]
-  foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] >= $cut} {
-      odb::dbRow_destroy $row
-    }
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set added 0.0
+  for {set count 0} {$added <= 0.03 * $core_area} {incr count} {
+    odb::dbInst_create $block $master bounds_extra_$count
+    set added [expr {$added + double([$master getWidth]) * [$master getHeight]}]
   }
 }
 
