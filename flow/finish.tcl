@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-load_stage 12_eco_final
+load_stage 12_eco_shift
 
 # The ECO stages release every locked cell while they legalize, the macros too, so the
 # macros are locked again.

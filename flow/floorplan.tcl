@@ -46,8 +46,9 @@ close $names
 # and dont_touch cells are untouched.
 remove_buffers
 
-# Tie cells shared by up to eight loads, the kit's fanout limit. Most loads are the reset
-# pins of flip-flops without a reset. Detailed placement regroups them by location.
+# Tie cells for the constant loads, mostly the reset pins of flip-flops without a reset.
+# The -max_fanout of this OpenROAD still gives one tie a load (RSZ-0042, about 10,000), so
+# detailed placement shares them by location, up to eight loads a tie.
 set tie_lib [get_name [get_property [lindex [get_lib_cells sg13g2_tielo] 0] library]]
 repair_tie_fanout -separation 2 -max_fanout 8 $tie_lib/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 -max_fanout 8 $tie_lib/sg13g2_tiehi/L_HI

@@ -48,8 +48,15 @@ $(FLOW_DIR)/12_eco_final.odb: override THREADS = $(ECO_THREADS)
 $(FLOW_DIR)/12_eco_final.odb: $(STAMPS)/eco_final
 	$(call run_openroad,eco_final)
 
+# hold in shift mode, where the crossings between domains are timed on scan_clk
+$(STAMPS)/eco_shift: $(FLOW_DIR)/12_eco_final.odb FORCE
+	$(call stamp,flow/eco_shift.tcl constraints/shift.sdc $(OPENROAD_COMMON) $<,$(ECO_THREADS))
+$(FLOW_DIR)/12_eco_shift.odb: override THREADS = $(ECO_THREADS)
+$(FLOW_DIR)/12_eco_shift.odb: $(STAMPS)/eco_shift
+	$(call run_openroad,eco_shift)
+
 # fill, final database and DEF
-$(STAMPS)/finish: $(FLOW_DIR)/12_eco_final.odb FORCE
+$(STAMPS)/finish: $(FLOW_DIR)/12_eco_shift.odb FORCE
 	$(call stamp,flow/finish.tcl $(OPENROAD_COMMON) $<)
 $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.def &: $(STAMPS)/finish
 	$(call run_openroad,finish)
