@@ -3,7 +3,7 @@ Tumen-DC integration
 
 Tumen-DC is handed to chip integration as the hard block ``tumen_dc``, placed and routed flat with its nine SRAM macros inside. It connects to the chip through signal pins on its four edges and supply pins on TopMetal2, and it is timed in functional, scan shift and at-speed capture modes. Its ports, packets and registers are specified in *Tumen-DC interface*, and its design, clocking and floorplan in *Tumen-DC design*.
 
-The targets below are the specification's. Measured values come from the routed block of run r08 (see ``runs/``), whose views ``make views`` writes.
+The targets below are the specification's. Measured values come from the routed block of run r10 (see ``runs/``), whose views ``make views`` writes.
 
 Views
 -----
@@ -80,7 +80,7 @@ The SRAMs are timed from the kit's Liberty at every corner. Extraction sees them
 Outline and pins
 ----------------
 
-The core is 2,480.16 x 1,920.24 um (aspect 1.29:1) inside a die of 2,500.32 x 1,942.92 um, set at RTL freeze from the measured cell area. The LEF gives the outline and the pins.
+The core is 2,486.40 x 1,931.58 um (aspect 1.287:1) inside a die of 2,496.96 x 1,946.70 um (4.861 mm2), set from the measured cell area. The LEF gives the outline and the pins.
 
 .. list-table::
    :header-rows: 1
@@ -166,41 +166,82 @@ The insertion delay of each clock is measured from the clock pin of the block to
      -
      -
 
-Measured on the routed block with extracted parasitics (run r08, ``checks/clocks.tcl``):
+Measured on the routed block with extracted parasitics (run r10, ``checks/clocks.tcl``). In shift mode clk_link and clk_core reach only the controllers' six registers each, since the muxes give every other register scan_clk. In capture mode scan_clk reaches the clk_cfg registers.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 10 8 24 8 19 19
 
    * - Clock
-     - Modes
-     - Insertion at slow, min to max
-     - Skew at slow
-     - Typical, min to max
-     - Fast, min to max
+     - Mode
+     - Sinks
+     - Slow, binding: min / mean / max (ns)
+     - Slow skew (ns)
+     - Typical: min / mean / max, skew
+     - Fast: min / mean / max, skew
    * - clk_link
-     - func, capture
-     - 2.132 to 2.554 ns
-     - 0.422 ns
-     - 1.385 to 1.625 ns
-     - 0.966 to 1.108 ns
+     - func
+     - 4058
+     - 2.384 / 2.470 / 2.663
+     - 0.279
+     - 1.513 / 1.587 / 1.716, 0.202
+     - 1.013 / 1.084 / 1.192, 0.180
    * - clk_core
-     - func, capture
-     - 2.082 to 2.488 ns
-     - 0.407 ns
-     - 1.344 to 1.568 ns
-     - 0.920 to 1.069 ns
+     - func
+     - 7119
+     - 2.094 / 2.216 / 2.464
+     - 0.369
+     - 1.334 / 1.416 / 1.570, 0.236
+     - 0.903 / 0.964 / 1.089, 0.186
    * - clk_cfg
      - func
-     - 1.968 to 2.036 ns
-     - 0.069 ns
-     - 1.268 to 1.313 ns
-     - 0.876 to 0.907 ns
+     - 237
+     - 1.938 / 1.975 / 1.997
+     - 0.059
+     - 1.241 / 1.271 / 1.291, 0.050
+     - 0.848 / 0.874 / 0.891, 0.043
+   * - clk_link
+     - shift
+     - 6
+     - 2.452 / 2.452 / 2.452
+     - 0.000
+     - 1.542 / 1.542 / 1.542, 0.000
+     - 1.047 / 1.048 / 1.048, 0.000
+   * - clk_core
+     - shift
+     - 6
+     - 2.298 / 2.298 / 2.298
+     - 0.001
+     - 1.444 / 1.444 / 1.445, 0.001
+     - 0.983 / 0.983 / 0.984, 0.001
    * - scan_clk
      - shift
-     - 1.867 to 2.280 ns
-     - 0.413 ns
-     - 1.215 to 1.455 ns
-     - 0.856 to 0.998 ns
+     - 11402
+     - 1.945 / 2.069 / 2.318
+     - 0.373
+     - 1.238 / 1.325 / 1.474, 0.236
+     - 0.841 / 0.909 / 1.031, 0.190
+   * - clk_link
+     - capture
+     - 4058
+     - 2.384 / 2.470 / 2.663
+     - 0.279
+     - 1.513 / 1.587 / 1.716, 0.202
+     - 1.013 / 1.084 / 1.192, 0.180
+   * - clk_core
+     - capture
+     - 7119
+     - 2.094 / 2.216 / 2.464
+     - 0.369
+     - 1.334 / 1.416 / 1.570, 0.236
+     - 0.903 / 0.964 / 1.089, 0.186
+   * - scan_clk
+     - capture
+     - 237
+     - 1.945 / 1.981 / 2.003
+     - 0.059
+     - 1.241 / 1.272 / 1.292, 0.050
+     - 0.851 / 0.877 / 0.894, 0.043
 
 clk_link comes from the root that also clocks the receiver and serializer macros. The insertion window of the block stands for the internal clock delay of those macros, so the chip tree must bring the root to the clk_link pin of the block with the same delay as to the clock pins of the macros. The gates and muxes of the clock controllers sit inside the block at its clock roots and are part of the insertion delay. clk_core, clk_cfg and scan_clk are asynchronous to clk_link and to each other.
 
@@ -231,7 +272,7 @@ Power
 
 The supply pins VDD and VSS are on TopMetal2, on horizontal straps across the block. The chip grid connects to them on TopMetal2. The SRAM array supply is joined to VDD inside the block.
 
-The block takes a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal2 pins held at the ideal supply, with the activity of the sustained workload. Run r08 read 0.23% (2.78 mV) at 137.7 mW. The drop of the chip grid up to these pins adds to this share and must be budgeted at chip level.
+The block takes a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal2 pins held at the ideal supply, with the activity of the sustained workload. Run r10 read 0.21% (2.47 mV on VSS, 2.45 mV on VDD) at 115.3 mW at the typical corner. The drop of the chip grid up to these pins adds to this share and must be budgeted at chip level.
 
 Reset and test sequencing
 -------------------------
@@ -262,3 +303,69 @@ Return to functional mode:
 
 #. Stop scan_clk low, set scan_en low and assert the three resets.
 #. Set test_mode low, then follow the functional start from its second step.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+Each reset can be applied alone while the other domains run, with the pulse width given above. The table gives what the ports do while the reset is asserted and after its release. The foreign clear of the other domains acts two or three cycles of their own clock after the pin falls and ends as late after it rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - During
+     - After
+   * - rst_link_n
+     - up_data is zero. link_data and fc_* are ignored. The core domain closes its open event as truncated with every enabled link absent, and its open packet. The link counters read zero once released.
+     - Each link hunts for its word boundary again, and each ingest FIFO accepts nothing until the next header. The event counter restarts, so the chip must send fc_ecr before the next fc_l1a.
+   * - rst_core_n
+     - The uplinks send idle words. The ingest FIFOs, the L1A queue and the uplink FIFOs are cleared on both sides, so link data and L1As that arrive meanwhile are dropped. Register accesses to the core bank are answered with cfg_err.
+     - The packet sequence number starts at 0, and the uplinks start at the next packet. Thresholds are held in the SRAM and survive the reset.
+   * - rst_cfg_n
+     - No cfg_ack is given. The link and core domains run on.
+     - A request present at release is served.
+
+Scan chains
+~~~~~~~~~~~
+
+test_mode selects scan_clk at the clock muxes of clk_link, clk_core and clk_cfg, and bypasses the reset synchronizers. scan_en selects the scan input of every flip-flop. The twelve chains below are stitched by location within one clock domain each, so that no chain crosses a domain in capture. In capture each controller passes two pulses of its fast clock after test_trigger rises, and none in shift. The clk_cfg flip-flops capture on a scan_clk pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock in capture
+     - Flip-flops each
+     - Flip-flops
+   * - 0
+     - clk_cfg
+     - 237
+     - 237
+   * - 1 to 6
+     - clk_core
+     - 1,014
+     - 6,084
+   * - 7
+     - clk_core
+     - 1,012
+     - 1,012
+   * - 8 to 11
+     - clk_link
+     - 1,013
+     - 4,052
+   * - all
+     -
+     -
+     - 11,385
+
+Chain i runs from scan_in[i] to scan_out[i]. A shift of the longest chain takes 1,014 scan_clk cycles, 40.6 us at 25 MHz. The chains are stitched after placement (``flow/chains.tcl``), and their order is in the build's ``reports/chains.txt``, not in a committed file.
+
+Not run or estimated
+~~~~~~~~~~~~~~~~~~~~
+
+- The kit characterizes the SRAMs' fast corner at -55 C and the cells' at -40 C. The fast views combine the two.
+- Extraction sees the SRAMs through the kit's abstract LEF, so the parasitics over and beside them, and the slacks and insertion delays that include them, are estimates.
+- DRC runs the kit's main rules. Its extra rules are left out at this size, as at a release, and density is not checked, since the block is not filled to density.
+- The Liberty views model the functional mode only. Shift and capture are handed off as SDC and timed by the chip with the netlist and SPEF.
+- Power is the sustained workload of the testbench at the typical corner, with activity from simulation.

@@ -350,7 +350,7 @@ The clock-to-output delay of the two-port SRAM is 6.56 ns at slow, 6.89 ns with 
 Outline
 ~~~~~~~
 
-The outline follows from 52% utilization, counted as standard cells and macros over the core area, in a rectangle of aspect at most 1.3:1. It was first sized from an estimate, then set at RTL freeze from the areas measured on the frozen RTL (synthesis of commit f1d012b, and the routed database of run r08).
+The outline follows from a utilization of 51.5% to 52%, counted as standard cells and macros over the core area, in a rectangle of aspect at most 1.3:1, with the die area between 4.70 and 4.92 mm2. It was set from the areas that a run of the final RTL on a first outline of 2,500 x 1,940 um measured up to global routing, and from the growth seen in earlier runs from there to the routed database. The table gives the areas of run r10 on the chosen outline.
 
 .. list-table::
    :header-rows: 1
@@ -364,53 +364,86 @@ The outline follows from 52% utilization, counted as standard cells and macros o
    * - threshold SRAM, 784.48 x 64.36 um2
      - 0.050
      - LEF
-   * - standard cells after synthesis, without the 39,401 mapping buffers that the floorplan stage removes
-     - 0.988
-     - synthesis report
    * - standard cells after scan, placement repair and tie cells
-     - 1.092
-     - detailed placement
-   * - standard cells after the clock tree, routing repairs and the ECO stages, without fill
+     - 1.160
+     - detailed placement, run r10
+   * - standard cells after the clock tree
      - 1.223
-     - routed database
-   * - core at 52%
-     - 4.767
-     - (1.256 + 1.223) / 0.52
+     - clock tree stage, run r10
+   * - standard cells after global routing and its repair
+     - 1.228
+     - global route stage, run r10
+   * - standard cells of the routed database, without fill
+     - 1.237
+     - final database, run r10
+   * - core for 51.75%, with cells and macros of 2.489 mm2 expected
+     - 4.810
+     - 2.478 mm2 at global routing on the first outline, plus about 0.01 mm2 for the ECO, over 0.5175
 
-The core is 2,480 x 1,920 um, 4.762 mm2 with an aspect of 1.29:1, which puts the routed design at 52.04%, about 1,900 um2 of cells over the target. Across it, two banks and the spine take 1,501 um, which leaves 979 um for the outer halos and the two strips. Down it, four banks and the threshold SRAM take 943 um, which leaves 977 um for halos, the two channels and the central band. The first estimate of 0.86 mm2 of cells gave a core of 2,290 x 1,780 um, on which the first placement read 58.2% (run r01).
+The growth from placement to the routed database is 0.077 mm2, most of it in the clock tree (0.063 mm2 with buf_4 leaves, against 0.113 mm2 when the tree builder chose buf_16 for every leaf). The core is 2,486.40 x 1,931.58 um (5,180 sites by 511 rows), 4.803 mm2 with an aspect of 1.287:1, and the routed design of run r10 reads 51.90%. The core margins are 5.28 um at the sides and 7.56 um at the top and bottom, whole sites and rows that hold only the pins, so the die is 2,496.96 x 1,946.70 um, 4.861 mm2. Across the core, two banks and the spine take 1,501 um, which leaves 985 um for the outer halos and the two strips. Down it, four banks and the threshold SRAM take 943 um, which leaves 989 um for halos, the two channels and the central band. The first estimate of 0.86 mm2 of cells gave a core of 2,290 x 1,780 um, on which the first placement read 58.2% (run r01).
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells (estimate)
+     - Cells, first estimate
+     - Cells, synthesized with the units apart, then placed
+     - Flip-flops
    * - ingest x 6
      - 7,800
+     - 13,722
+     - 3,444
    * - fast_cmd and L1A queue
      - 900
+     - 1,819
+     - 495
    * - event_builder
      - 900
+     - 3,200
+     - 492
    * - zs lanes and threshold access
      - 1,100
+     - 983
+     - 205
    * - compactor and write crossbar
      - 2,300
-   * - event_buffer control and descriptors
-     - 1,500
-   * - read crossbar and SEC-DED decode of three records
-     - 2,000
+     - 2,957
+     - 652
+   * - event_buffer control, descriptors, read crossbar and SEC-DED decode
+     - 3,500
+     - 7,423
+     - 1,423
    * - packer
      - 3,500
+     - 9,215
+     - 1,369
    * - uplink x 6
      - 4,200
+     - 10,479
+     - 2,988
    * - cfg_bridge and register banks
      - 3,500
+     - 4,230
+     - 839
    * - occ, resets, clock muxes
      - 300
-   * - tie cells
+     - 118
+     - 42
+   * - logic of the flat netlist, without the mapping buffers that the floorplan stage removes
+     - 28,000
+     - 41,993
+     - 11,385
+   * - tie cells, shared by up to eight loads
      - 1,000
-   * - scan, hold, clock tree and repair cells at layout
+     - 1,920
+     -
+   * - clock tree, repair, hold and antenna cells at layout
      - 5,000
-   * - total
+     - 12,971
+     -
+   * - placed cells
      - 34,000
+     - 56,884
+     - 11,397
 
-About 8,000 of these cells are flip-flops. Each lane adds or removes about 600 cells. LANES is set within its range from the first synthesis to come nearest the planned 32,000 placed cells.
+The counts by unit come from a synthesis that keeps each unit of the top as a module of its own (``flow/synth_units.tcl``), without mapping buffers. The flat netlist merges logic across the units and holds 41,993 cells and 11,385 flip-flops once the floorplan stage has removed its 50,103 mapping buffers. The placed counts are those of the routed database of run r10. The first estimate of 32,000 placed cells counted each FIFO and queue as a few hundred cells, where the thirteen flip-flop FIFOs of eight words (about 1,100 cells each, with their triplicated pointers and published copies), the 16-entry descriptor queue with its check bits and the packer's 18-word output buffer take most of the difference. The corrected size of the block is 56,884 placed cells, below the specification's ceiling of 64,000. Each lane adds or removes about 600 cells, and LANES is 3, the count nearer the first estimate.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. ``signoff.csv`` holds the figures of r08 as ``signoff run --record`` wrote them in a full run, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` draws the final database of r08, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
+One row per run that reached a stage. ``signoff.csv`` holds the figures of r10 as ``signoff run --record`` wrote them in its second invocation, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` draws the final database of r10, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,12 @@ One row per run that reached a stage. ``signoff.csv`` holds the figures of r08 a
      - not run
      - not judged
      - r09_rc_correlation.rst
+   * - r10
+     - clean checkout to GDS, sign-off and own checks; second invocation from the shift-mode hold stage
+     - +0.059
+     - 0
+     - +0.031 (first invocation -0.007 in shift)
+     - 0
+     - 0 router markers, DRC clean (main rules), LVS clean
+     - 1.237
+     - r10_clean_checkout_fitted_parasitics.rst
