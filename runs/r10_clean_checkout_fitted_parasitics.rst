@@ -155,6 +155,17 @@ The clone was fast-forwarded to commit 04f84bf, which added the stage, and ``mak
 
 Setup is +0.060 ns (func and capture, slow), and the worst hold is +0.031 ns (fast, in func and in shift, a compactor register into bank 4's data input). After the stage clk_link reads 2.384 to 2.663 ns (skew 0.279 ns) and clk_core 2.094 to 2.464 ns (skew 0.369 ns) at slow, and the own checks all passed again, the hand-off reads among them. The second invocation took 3,023 s, of which the stage took 890 s. The stage took the shift-mode hold at fast from -0.009 to +0.031 ns with three delay cells, and the block holds 56,884 placed cells. ``runs/signoff.csv`` was written by this invocation. A full rerun of commit 04f84bf in one invocation was started afterwards and is not part of this record.
 
+Release
+-------
+
+From the project's root, on the database of the second invocation and the recorded ``runs/signoff.csv``: ``signoff run signoff/tumen_dc.toml -D flow=CLONE/build/flow --release --out build/release -j 8``. Here the locked limits were compared, and every check passed.
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS tumen_dc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Clock insertion and area
 ------------------------
 

@@ -6,31 +6,32 @@ Tumen-DC is the event data concentrator core of a calorimeter front-end readout 
 
 ## Status
 
-Figures below come from run r08: `make signoff` on a clean checkout, whose last invocation ran commit 146f76f (the flow of the current commit), and from the testbench at the current commit. **`signoff run` gave SIGNOFF PASS** on that database in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, as at a release, and density is not checked) and LVS clean. The project's own checks pass, with one exception: utilization reads 52.04% against the specification's 52% (about 1,900 um2 of cells too many), which stands in `signoff/pending`. The design is therefore not signed off in full.
+Figures below come from run r10 (`runs/r10_clean_checkout_fitted_parasitics.rst`): `make signoff` on a clean checkout of commit cf00780, then a second invocation on commit 04f84bf that added the shift-mode hold stage and ran from there. **`signoff run` gave SIGNOFF PASS** on the final database of that run in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, as at a release, and density is not checked) and LVS clean. Every own check passed on the same database: utilization 51.90% within 51.5% to 52%, aspect, keep-outs and macros, insertion delay and skew for each domain, mode and corner, scan shift, four-state, clock-controller pulses and the stand-alone reads of the hand-off SDCs. `signoff/pending` is empty. `signoff run signoff/tumen_dc.toml --release` on the same database also gave SIGNOFF PASS (30 checks, the lock and the record among them, nothing open).
 
-Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.5% of lines and 96.4% of branches, 29 of 30 mutants caught over all modules and 19 of 20 in control logic, the two survivors explained in `doc/design_review.rst`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the scan shift, four-state and clock-controller simulations.
+Open: the sign-off in one uninterrupted invocation. The first invocation of r10 ran from synthesis to the own checks in 8,486 s and missed hold by 7 ps on one shift-mode endpoint at the fast corner. The second invocation added `flow/eco_shift.tcl` and ran from the last-fixes database on. A full rerun of commit 04f84bf has not finished yet. clk_link lands 0.12 ns late on the midpoint of its window (2.384 to 2.663 ns, 0.037 ns below the ceiling).
 
-Open: utilization 0.04 points over its target. A full `make signoff` in one uninterrupted invocation has not yet been timed: the r08 run took 6,530 s from synthesis to the ECO, 2,144 s from the last ECO stage to the end, and 1,757 s for finish onwards again after a fix to finish, in three invocations while its last stages were being written (see runs/r08). CI (`make ci`) took 20 minutes on four threads with another run beside it.
+Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.6% of lines and 96.4% of branches, 29 of 30 mutants caught over all modules and 19 of 20 in control logic); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; the own simulations and the hand-off views.
 
-The RTL is frozen at commit f1d012b ("Declare the FIFO storage as a packed array"). Since then an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage and mutants on every landing.
+The RTL was frozen at commit f1d012b. It has changed once since, for review case N6: each asynchronous FIFO publishes its Gray pointer as three copies, each through its own synchronizer, voted after them (commit 1501602), with `tests/async_fifo_tb.sv` failing on the earlier single register.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, all modes, slow corner | no negative slack | +0.099 ns in func and capture, +1.845 ns in shift | r08 |
-| Hold, slow and fast | no negative slack | +0.051 ns worst (fast), met in every mode and corner | r08 |
-| clk_link insertion, func and capture, slow | 2.1 to 2.7 ns | 2.132 to 2.554 ns | r08 |
-| clk_core insertion, slow | at most 2.7 ns | at most 2.488 ns | r08 |
-| Skew in each domain, slow | at most 0.6 ns | clk_link 0.422, clk_core 0.407, clk_cfg 0.069, scan_clk 0.413 ns | r08 |
-| Utilization | 52% | 52.04% (cells 1.223 mm2, macros 1.256 mm2): **missed by 0.04 points** | r08 |
-| Aspect | at most 1.3:1 | 1.292:1 (2,480 x 1,920 um core) | r08 |
-| Signal layers | Metal1 to Metal5 | nothing above Metal5 (sign-off routing check) | r08 |
-| Power grid | Metal5, TopMetal1, TopMetal2 | grid check passes | r08 |
-| Static IR drop | at most 3% per rail | 0.23% (2.78 mV) at 137.7 mW over the workload's sustained traffic | r08 |
+| Setup, all modes, slow corner | no negative slack | +0.060 ns in func and capture, +2.447 ns in shift | r10 |
+| Hold, slow and fast | no negative slack | +0.031 ns worst (fast, func and shift), met in every mode and corner | r10 |
+| clk_link insertion, func and capture, slow | 2.1 to 2.7 ns | 2.384 to 2.663 ns (mean 2.470) | r10 |
+| clk_core insertion, slow | at most 2.7 ns | 2.094 to 2.464 ns | r10 |
+| Skew in each domain, slow | at most 0.6 ns | clk_link 0.279, clk_core 0.369, clk_cfg 0.059, scan_clk 0.373 ns | r10 |
+| Utilization | 51.5% to 52% | 51.90% (cells 1.237 mm2, macros 1.256 mm2) | r10 |
+| Aspect | at most 1.3:1 | 1.287:1 (core 2,486.40 x 1,931.58 um) | r10 |
+| Die area (goal of the locked limits) | 4.70 to 4.92 mm2 | 4.861 mm2 (2,496.96 x 1,946.70 um) | r10 |
+| Signal layers | Metal1 to Metal5 | nothing above Metal5 (sign-off routing check) | r10 |
+| Power grid | Metal5, TopMetal1, TopMetal2 | grid check passes, supply pins on TopMetal2 only | r10 |
+| Static IR drop | at most 3% per rail | 0.21% (2.47 mV) at 115.3 mW over the workload's sustained traffic | r10 |
 | Zero-suppression cycles x lanes | at most 240 | 80 x 3 = 240 | bench, workload run |
-| Clock controller pulses | two per trigger, none in shift | two per trigger in clk_link and clk_core, none but scan_clk in shift (zero-delay synthesized netlist) | r08, make check-occ |
-| Scan shift | twelve chains | 12 chains of 237 to 960 flip-flops, 10,631 in all, every bit in order on the final netlist | r08, make check-scan |
-| DRC, LVS | no marker, every pin on its net | DRC clean on the main rules, LVS 11 of 11 | r08 |
-| Placed cells | about 32,000 (the plan's estimate) | 54,142 (the specification's locked limit is 64,000) | r08 |
+| Clock controller pulses | two per trigger, none in shift | two per trigger in clk_link and clk_core, none but scan_clk in shift | r10, make check-occ |
+| Scan shift | twelve chains | 12 chains of 237 to 1,014 flip-flops, 11,385 in all, every bit in order on the final netlist | r10, make check-scan |
+| DRC, LVS | no marker, every pin on its net | DRC clean on the main rules, LVS 11 of 11 | r10 |
+| Placed cells | about 32,000 (the first estimate); corrected in `doc/plan.rst` | 56,884 (the specification's locked ceiling is 64,000) | r10 |
 
 ## Documents
 
@@ -46,13 +47,15 @@ The tools are the ones installed on the project's machines: Yosys (with `read_sl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the descriptor upset test, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check (also on a damaged copy, where it must fail), and the four-state, clock-controller and scan shift simulations (each also on a damaged input) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the descriptor and FIFO upset benches (the FIFO bench also on a twin without the vote, where it must fail), the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and scan check (also on a damaged copy and on copies below and above the utilization bounds, where it must fail), and the four-state, clock-controller and scan shift simulations (each also on a damaged input) |
 | `make place` | synthesis, floorplan, macros, pins, scan, power grid, placement, chains, reports |
 | `make cts clocks` | clock tree with repair, and the insertion and skew report |
-| `make route gds views` | routing, the ECO on the routed database (two rounds, then a last-fixes stage), fill, GDS and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, the three-mode SDC) |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks: floorplan and utilization, insertion delay and skew, four-state, clock-controller pulses and scan shift on the final netlist |
+| `make route gds views` | routing, the ECO on the routed database (two rounds, a last-fixes stage and shift-mode hold), fill, GDS and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, a stand-alone SDC for each mode) |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks: floorplan and utilization (with its twins below and above the bounds), insertion delay and skew, four-state, clock-controller pulses, scan shift on the final netlist, and the hand-off SDCs read alone in `sta` (with a copy that still sources the sign-off helper, which must fail) |
 | `make check-scan`, `check-occ`, `check-four-state` | the own simulations alone, and with `-damaged` their failing twins |
+| `make test-fifo`, `test-fifo-damaged` | the FIFO unit bench with single upsets, and its twin that must fail |
+| `make check-handoff`, `check-handoff-damaged` | the hand-off SDCs read alone, and the copy that must fail |
 
 `THREADS` (default 8) pins the thread count of every tool run. `build/` holds every output and is not committed. `FLOW_DIR` selects the build folder of the flow, and `signoff run ... -D flow=FOLDER` judges it.
 
-The project's own scripts cover only what `signoff` does not measure: the scan shift simulation, the four-state simulation, the clock-controller pulse simulation, insertion delay and skew for each domain, mode and corner (`checks/clocks.tcl`), and utilization, aspect, keep-outs, pin sides, macro orientation, chains and routing layers (`checks/floorplan.tcl`). Each is seen to fail on a damaged input.
+The project's own scripts cover only what `signoff` does not measure: the scan shift simulation, the four-state simulation, the clock-controller pulse simulation, insertion delay and skew for each domain, mode and corner (`checks/clocks.tcl`), and utilization, aspect, keep-outs, pin sides, macro orientation, chains and routing layers (`checks/floorplan.tcl`). Each is seen to fail on a damaged input. `checks/handoff_read.tcl` reads each hand-off SDC alone with the hand-off netlist, SPEF and the kit's Liberty, which sign-off does not do, and `tests/` holds the unit benches of the descriptor queue and the FIFO.
