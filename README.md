@@ -8,7 +8,7 @@ Tumen-DC is the event data concentrator core of a calorimeter front-end readout 
 
 Figures below come from run r10 (`runs/r10_clean_checkout_fitted_parasitics.rst`): `make signoff` on a clean checkout of commit cf00780, then a second invocation on commit 04f84bf that added the shift-mode hold stage and ran from there. **`signoff run` gave SIGNOFF PASS** on the final database of that run in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, as at a release, and density is not checked) and LVS clean. Every own check passed on the same database: utilization 51.90% within 51.5% to 52%, aspect, keep-outs and macros, insertion delay and skew for each domain, mode and corner, scan shift, four-state, clock-controller pulses and the stand-alone reads of the hand-off SDCs. `signoff/pending` is empty. `signoff run signoff/tumen_dc.toml --release` on the same database also gave SIGNOFF PASS (30 checks, the lock and the record among them, nothing open).
 
-Open: the sign-off in one uninterrupted invocation. The first invocation of r10 ran from synthesis to the own checks in 8,486 s and missed hold by 7 ps on one shift-mode endpoint at the fast corner. The second invocation added `flow/eco_shift.tcl` and ran from the last-fixes database on. A full rerun of commit 04f84bf in one invocation has not finished yet. Commits after 04f84bf change documents and records only. clk_link lands 0.12 ns late on the midpoint of its window (2.384 to 2.663 ns, 0.037 ns below the ceiling).
+Open: the sign-off in one uninterrupted invocation. The first invocation of r10 ran from synthesis to the own checks in 8,486 s and missed hold by 7 ps on one shift-mode endpoint at the fast corner. The second invocation added `flow/eco_shift.tcl` and ran from the last-fixes database on. A full rerun of commit 04f84bf in one invocation has not finished yet. Commits after 04f84bf change documents and records only. CI (`make ci`) passed 9 of 9 steps on a clean clone of 04f84bf in 31 minutes, beside a full run. clk_link lands 0.12 ns late on the midpoint of its window (2.384 to 2.663 ns, 0.037 ns below the ceiling).
 
 Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.6% of lines and 96.4% of branches, 29 of 30 mutants caught over all modules and 19 of 20 in control logic); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; the own simulations and the hand-off views.
 
