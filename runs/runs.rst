@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. ``signoff.csv`` holds the figures of r10 as ``signoff run --record`` wrote them in its second invocation, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` draws the final database of r10, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
+One row per run that reached a stage. ``signoff.csv`` holds the figures of r12 as ``signoff run --record`` wrote them, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` (with ``QT_QPA_PLATFORM=offscreen``) draws the final database of r12, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it; drawn from r12 it is byte for byte the picture drawn from r10. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +105,30 @@ One row per run that reached a stage. ``signoff.csv`` holds the figures of r10 a
      - 0 router markers, DRC clean (main rules), LVS clean
      - 1.237
      - r10_clean_checkout_fitted_parasitics.rst
+   * - r11
+     - clean checkout of 04f84bf in one invocation, ended by a session stop in the ECO (same slack as r10 at every stage it reached)
+     - -0.199 extracted
+     - not judged
+     - +0.001 extracted
+     - 0
+     - not run
+     - not judged
+     - r12_uninterrupted_signoff.rst
+   * - r12
+     - clean checkout of be29c9f to GDS, sign-off and own checks, in one invocation
+     - +0.060
+     - 0
+     - +0.031
+     - 0
+     - 0 router markers, DRC clean (main rules), LVS clean
+     - 1.237
+     - r12_uninterrupted_signoff.rst
+   * - r13
+     - clean checkout of 693c763 (clk_link aimed at 2.28 ns), stopped in ECO round 2 by ODB-0269
+     - -0.174 extracted
+     - not judged
+     - +0.008 extracted
+     - 0
+     - not run
+     - not judged
+     - r12_uninterrupted_signoff.rst
