@@ -106,7 +106,7 @@ One row per run that reached a stage. ``signoff.csv`` holds the figures of r12 a
      - 1.237
      - r10_clean_checkout_fitted_parasitics.rst
    * - r11
-     - clean checkout of 04f84bf in one invocation, ended by a session stop in the ECO (same slack as r10 at every stage it reached)
+     - clean checkout of 04f84bf in one invocation, stopped from outside in the ECO (same slack as r10 at every stage it reached)
      - -0.199 extracted
      - not judged
      - +0.001 extracted
