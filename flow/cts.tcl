@@ -246,7 +246,10 @@ dict for {macro buffer} $sram_buffers {
 
 # Root padding of clk_link. The window of 2.1 to 2.7 ns matches the internal clock
 # delay of the receiver and serializer macros on the shared root, so delay cells
-# between the port buffer and the gate centre the domain on 2.4 ns.
+# between the port buffer and the gate centre the domain in it. The aim here is 2.28 ns
+# rather than the window's centre of 2.4 ns: in run r10 the domain's midpoint rose by
+# 0.12 ns from this stage (2.406 ns at placement parasitics) to the extracted routed
+# database (2.524 ns, sinks at 2.384 to 2.663 ns), most of it on its latest sinks.
 set gate [$block findInst u_occ_link.u_gate.u_cell]
 set net [[$gate findITerm CLK] getNet]
 set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [sta_pin $term] : [continue]}}]
@@ -254,7 +257,7 @@ set link_arrivals [arrivals [concat [domain_sinks link] [dict get $controller_pi
 set centre [expr {([tcl::mathfunc::min {*}$link_arrivals] + [tcl::mathfunc::max {*}$link_arrivals]) / 2}]
 set probe [sta_pin [$gate findITerm CLK]]
 with_cells_released {
-  set added [pad $loads [list $probe] [expr {[arrivals $probe] + 2.4 - $centre}] [location $gate] link_root]
+  set added [pad $loads [list $probe] [expr {[arrivals $probe] + 2.28 - $centre}] [location $gate] link_root]
 }
 puts [format "clk_link root: centre %.3f ns before padding, %d delay cells" $centre $added]
 legalize
