@@ -146,7 +146,7 @@ foreach net [$block getNets] {
 }
 puts "cells added or resized $changed, nets rerouted $touched"
 
-global_route -end_incremental -congestion_report_file $report_dir/eco_shift_congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file [congestion_report $report_dir/eco_shift_congestion.rpt] -allow_congestion
 
 # A net made and remade by the trim's trial cells can escape the incremental router and
 # stay without guides. Such a net is made afresh under the same name, which the
@@ -180,11 +180,11 @@ if {[llength $unrouted]} {
       $term connect $net
     }
   }
-  global_route -end_incremental -congestion_report_file $report_dir/eco_shift_congestion.rpt -allow_congestion
+  global_route -end_incremental -congestion_report_file [congestion_report $report_dir/eco_shift_congestion.rpt] -allow_congestion
 }
 if {[llength [set unrouted [unrouted_nets]]]} {
   puts "nets still without routes: [lmap net $unrouted {$net getName}], global route of the whole design"
-  global_route -congestion_report_file $report_dir/eco_shift_congestion.rpt -allow_congestion
+  global_route -congestion_report_file [congestion_report $report_dir/eco_shift_congestion.rpt] -allow_congestion
 }
 if {[llength [set unrouted [unrouted_nets]]]} {
   error "nets without routes: [lmap net $unrouted {$net getName}]"

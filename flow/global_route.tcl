@@ -14,7 +14,9 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-tee -variable route_log {global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose}
+# tee expands its argument as a list in its own scope, so the command is built as one.
+tee -variable route_log [list global_route -congestion_iterations 50 \
+  -congestion_report_file [congestion_report $report_dir/congestion.rpt] -allow_congestion -verbose]
 
 # Repair with global-route parasitics, whose layer figures flow/rc.tcl fits to sign-off's
 # extraction at each corner. On the worst paths the estimate still read about 0.04 ns
@@ -28,7 +30,7 @@ repair_timing -setup -setup_margin 0.05 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
 connect_supplies
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file [congestion_report $report_dir/congestion.rpt] -allow_congestion
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -19,6 +19,19 @@ foreach master $macro_masters {
   read_liberty -corner fast $sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
+# The installed global router keeps the congestion report's file name as a pointer into
+# the Tcl value that it was given, and writes through it again whenever a later global or
+# incremental route in the same session meets congestion. A name built on the fly is freed
+# once the command returns: such later reports went to a garbage name in the working
+# folder (runs r10, r12), and one stopped the ECO with ODB-0269 where the garbage held a
+# slash. Each name is therefore held for the whole session and passed from there.
+proc congestion_report {path} {
+  if {![info exists ::congestion_reports($path)]} {
+    set ::congestion_reports($path) $path
+  }
+  return $::congestion_reports($path)
+}
+
 # the flow times the main mode; sign-off reads every mode
 set flow_sdc constraints/func.sdc
 

@@ -69,7 +69,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # Before the tree, a clock net of thousands of sinks overruns the router.
-global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_report_file [congestion_report $report_dir/congestion.rpt] -verbose
 
 # layout picture
 gui::fit
