@@ -56,13 +56,13 @@ Each finding names the testbench run (a +test= value) or flow run that will cove
      - serious
      - The OCC registers are clocked through a branch padded to the mean insertion of the domain. The gate enable still arrives about 3.3 ns before the next gate edge.
      - insertion and skew report, over all sinks in each domain and mode
-     - passes with extracted parasitics on the final database (r10, checks/clocks.tcl): clk_link 2.384 to 2.663 ns with 0.279 ns of skew, clk_core at most 2.464 ns with 0.369 ns. The tree lands clk_link in its window without the ECO moving it, 0.12 ns late on the window's midpoint.
+     - passes with extracted parasitics on the final database (r14, checks/clocks.tcl): clk_link 2.245 to 2.530 ns with 0.285 ns of skew, 0.145 ns above the floor and 0.170 ns below the ceiling, clk_core at most 2.459 ns with 0.358 ns. The tree aims clk_link at 2.28 ns at placement parasitics, since the domain rose by 0.12 ns from there to extraction in r10 and r12, and its midpoint lands about 0.01 ns below the window's centre without the ECO moving it.
    * - R8
      - An 80 um spine gives about 200 usable vertical tracks, while each half of a channel needs 225 to 260 wires (write and read buses, control, clock trunk and scan). No room is left for the OCCs between the halos.
      - serious
      - The spine is 130 um wide, halos included. Write buses also enter each channel by its west mouth, and read buses leave by its east mouth.
      - global route congestion map
-     - no overflow at global route and no router marker after detailed routing and the ECO stages (r10)
+     - no overflow at global route and no router marker after detailed routing and the ECO stages (r10, r12, r14)
    * - R9
      - A register access in flight when its target domain enters reset either hangs the port without an acknowledge, or performs a stale write after the reset and acknowledges the following access.
      - moderate
@@ -74,19 +74,19 @@ Each finding names the testbench run (a +test= value) or flow run that will cove
      - moderate
      - The copies of one bit are placed at least 10 um apart.
      - placement check
-     - passes on the final database (nearest 10.3 um, r10): the copies are locked once separated, and the ECO pushes apart any that repair brought closer. The published pointer copies of the FIFOs (N6) are not held apart.
+     - passes on the final database (nearest 10.3 um, r14): the copies are locked once separated, and the ECO pushes apart any that repair brought closer. The published pointer copies of the FIFOs (N6) are not held apart.
    * - R11
      - The clk_link window of 2.1 to 2.7 ns holds at one corner only. Delays scale by about 0.72 to typical and 0.52 to fast, so a tree of 2.4 ns at slow reads about 1.25 ns at fast.
      - moderate
      - The window and the skew target bind at the slow corner, the corner of setup sign-off. Typical and fast figures are reported beside them, and the hand-off says so.
      - insertion and skew report, at all three corners
-     - reported at all three corners with extracted parasitics in every mode (r10, doc/integration.rst)
+     - reported at all three corners with extracted parasitics in every mode (r14, doc/integration.rst)
    * - R12
      - A layout allowance of 4,000 cells is too small. The clock tree and repairs add 15 to 20% of the cell area in this kit, and about 1,000 tie cells are needed, which puts the first outline at 53 to 54% utilization.
      - moderate
      - The core is sized from the synthesized cell area plus 20%, about 4.1 mm2. The outline is set at RTL freeze from the measured area.
      - placement check, utilization and aspect
-     - passes: 51.90% on the final database, within 51.5% to 52%, aspect 1.287:1 (r10). The outline was set from the areas measured on the final RTL.
+     - passes: 51.91% on the final database, within 51.5% to 52%, aspect 1.287:1 (r14; 51.90% in r10 and r12). The outline was set from the areas measured on the final RTL.
    * - R13
      - At LANES = 3 a threshold written between two groups can miss the group that uses it, because the old word is already in the two-word window.
      - minor
@@ -110,7 +110,7 @@ Each finding names the testbench run (a +test= value) or flow run that will cove
      - minor
      - The figure is corrected. DOUT is registered at the bank pins, so the margin is enough.
      - sign-off timing of the routed database, bank read paths
-     - passes: setup is met on every path at slow in the final sign-off (+0.059 ns worst, r10), bank read paths included
+     - passes: setup is met on every path at slow in the final sign-off (+0.057 ns worst, r14), bank read paths included
    * - N1
      - A link that misses the alignment window is marked absent, but its late header and packet still arrive. Dropping words only up to the next header takes that late header as the start of the next event and puts the packet into it.
      - serious

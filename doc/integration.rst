@@ -3,7 +3,7 @@ Tumen-DC integration
 
 Tumen-DC is handed to chip integration as the hard block ``tumen_dc``, placed and routed flat with its nine SRAM macros inside. It connects to the chip through signal pins on its four edges and supply pins on TopMetal2, and it is timed in functional, scan shift and at-speed capture modes. Its ports, packets and registers are specified in *Tumen-DC interface*, and its design, clocking and floorplan in *Tumen-DC design*.
 
-The targets below are the specification's. Measured values come from the routed block of run r10 (see ``runs/``), whose views ``make views`` writes.
+The targets below are the specification's. Measured values come from the routed block of run r14 (see ``runs/``), whose views ``make views`` writes.
 
 Views
 -----
@@ -166,7 +166,7 @@ The insertion delay of each clock is measured from the clock pin of the block to
      -
      -
 
-Measured on the routed block with extracted parasitics (run r10, ``checks/clocks.tcl``). In shift mode clk_link and clk_core reach only the controllers' six registers each, since the muxes give every other register scan_clk. In capture mode scan_clk reaches the clk_cfg registers.
+Measured on the routed block with extracted parasitics (run r14, ``checks/clocks.tcl``). In shift mode clk_link and clk_core reach only the controllers' six registers each, since the muxes give every other register scan_clk. In capture mode scan_clk reaches the clk_cfg registers.
 
 .. list-table::
    :header-rows: 1
@@ -182,31 +182,31 @@ Measured on the routed block with extracted parasitics (run r10, ``checks/clocks
    * - clk_link
      - func
      - 4058
-     - 2.384 / 2.470 / 2.663
-     - 0.279
-     - 1.513 / 1.587 / 1.716, 0.202
-     - 1.013 / 1.084 / 1.192, 0.180
+     - 2.245 / 2.335 / 2.530
+     - 0.285
+     - 1.428 / 1.504 / 1.639, 0.210
+     - 0.959 / 1.032 / 1.145, 0.186
    * - clk_core
      - func
      - 7119
-     - 2.094 / 2.216 / 2.464
-     - 0.369
-     - 1.334 / 1.416 / 1.570, 0.236
-     - 0.903 / 0.964 / 1.089, 0.186
+     - 2.101 / 2.241 / 2.459
+     - 0.358
+     - 1.338 / 1.431 / 1.594, 0.256
+     - 0.911 / 0.974 / 1.089, 0.178
    * - clk_cfg
      - func
      - 237
-     - 1.938 / 1.975 / 1.997
-     - 0.059
-     - 1.241 / 1.271 / 1.291, 0.050
-     - 0.848 / 0.874 / 0.891, 0.043
+     - 1.937 / 1.974 / 1.996
+     - 0.058
+     - 1.239 / 1.268 / 1.287, 0.048
+     - 0.845 / 0.869 / 0.885, 0.040
    * - clk_link
      - shift
      - 6
-     - 2.452 / 2.452 / 2.452
+     - 2.314 / 2.315 / 2.315
      - 0.000
-     - 1.542 / 1.542 / 1.542, 0.000
-     - 1.047 / 1.048 / 1.048, 0.000
+     - 1.458 / 1.458 / 1.458, 0.000
+     - 0.994 / 0.995 / 0.995, 0.000
    * - clk_core
      - shift
      - 6
@@ -217,31 +217,31 @@ Measured on the routed block with extracted parasitics (run r10, ``checks/clocks
    * - scan_clk
      - shift
      - 11402
-     - 1.945 / 2.069 / 2.318
-     - 0.373
-     - 1.238 / 1.325 / 1.474, 0.236
-     - 0.841 / 0.909 / 1.031, 0.190
+     - 1.944 / 2.083 / 2.309
+     - 0.365
+     - 1.240 / 1.333 / 1.496, 0.257
+     - 0.848 / 0.915 / 1.036, 0.188
    * - clk_link
      - capture
      - 4058
-     - 2.384 / 2.470 / 2.663
-     - 0.279
-     - 1.513 / 1.587 / 1.716, 0.202
-     - 1.013 / 1.084 / 1.192, 0.180
+     - 2.245 / 2.335 / 2.530
+     - 0.285
+     - 1.428 / 1.504 / 1.639, 0.210
+     - 0.959 / 1.032 / 1.145, 0.186
    * - clk_core
      - capture
      - 7119
-     - 2.094 / 2.216 / 2.464
-     - 0.369
-     - 1.334 / 1.416 / 1.570, 0.236
-     - 0.903 / 0.964 / 1.089, 0.186
+     - 2.101 / 2.241 / 2.459
+     - 0.358
+     - 1.338 / 1.431 / 1.594, 0.256
+     - 0.911 / 0.974 / 1.089, 0.178
    * - scan_clk
      - capture
      - 237
-     - 1.945 / 1.981 / 2.003
-     - 0.059
-     - 1.241 / 1.272 / 1.292, 0.050
-     - 0.851 / 0.877 / 0.894, 0.043
+     - 1.944 / 1.981 / 2.002
+     - 0.058
+     - 1.240 / 1.269 / 1.287, 0.048
+     - 0.848 / 0.872 / 0.888, 0.040
 
 clk_link comes from the root that also clocks the receiver and serializer macros. The insertion window of the block stands for the internal clock delay of those macros, so the chip tree must bring the root to the clk_link pin of the block with the same delay as to the clock pins of the macros. The gates and muxes of the clock controllers sit inside the block at its clock roots and are part of the insertion delay. clk_core, clk_cfg and scan_clk are asynchronous to clk_link and to each other.
 
@@ -272,7 +272,7 @@ Power
 
 The supply pins VDD and VSS are on TopMetal2, on horizontal straps across the block. The chip grid connects to them on TopMetal2. The SRAM array supply is joined to VDD inside the block.
 
-The block takes a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal2 pins held at the ideal supply, with the activity of the sustained workload. Run r10 read 0.21% (2.47 mV on VSS, 2.45 mV on VDD) at 115.3 mW at the typical corner. The drop of the chip grid up to these pins adds to this share and must be budgeted at chip level.
+The block takes a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal2 pins held at the ideal supply, with the activity of the sustained workload. Run r14 read 0.20% (2.45 mV on each rail) at 115.2 mW at the typical corner. The drop of the chip grid up to these pins adds to this share and must be budgeted at chip level.
 
 Reset and test sequencing
 -------------------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. ``signoff.csv`` holds the figures of r12 as ``signoff run --record`` wrote them, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` (with ``QT_QPA_PLATFORM=offscreen``) draws the final database of r12, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it; drawn from r12 it is byte for byte the picture drawn from r10. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
+One row per run that reached a stage. ``signoff.csv`` holds the figures of r14 as ``signoff run --record`` wrote them, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` (with ``QT_QPA_PLATFORM=offscreen``) draws the final database of r14, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,12 @@ One row per run that reached a stage. ``signoff.csv`` holds the figures of r12 a
      - not run
      - not judged
      - r12_uninterrupted_signoff.rst
+   * - r14
+     - clean checkout of bccf4a9 (clk_link aimed at 2.28 ns, congestion report names held) to GDS, sign-off and own checks, in one invocation
+     - +0.057
+     - 0
+     - +0.033
+     - 0
+     - 0 router markers, DRC clean (main rules), LVS clean
+     - 1.237
+     - r14_clk_link_centred.rst

@@ -6,9 +6,11 @@ Tumen-DC is the event data concentrator core of a calorimeter front-end readout 
 
 ## Status
 
-Figures below come from run r12 (`runs/r12_uninterrupted_signoff.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit be29c9f with an empty build folder, in one invocation from synthesis to the last own check (8,603 s). **`signoff run` gave SIGNOFF PASS** in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, as at a release, and density is not checked) and LVS clean. Every own check passed on the same database: utilization 51.90% within 51.5% to 52% (and its twins below and above the bounds failed, as they must), aspect, keep-outs and macros, insertion delay and skew for each domain, mode and corner, scan shift, four-state, clock-controller pulses and the stand-alone reads of the hand-off SDCs. `signoff/pending` is empty. `runs/signoff.csv` was written by r12 and equals that of r10 figure for figure, as does every stage slack: the flow repeats at a pinned thread count. `signoff run signoff/tumen_dc.toml --release` on r12's database also gave SIGNOFF PASS (30 checks, the lock and the record among them, nothing open).
+Figures below come from run r14 (`runs/r14_clk_link_centred.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit bccf4a9 with an empty build folder, in one invocation from synthesis to the last own check (7,489 s). Its flow files are those of every later commit; the commits after it change documents and records only. **`signoff run` gave SIGNOFF PASS** in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, as at a release, and density is not checked) and LVS clean. Every own check passed on the same database: utilization 51.91% within 51.5% to 52% (its twins below and above the bounds failed, as they must), aspect, keep-outs and macros, insertion delay and skew for each domain, mode and corner, scan shift, four-state, clock-controller pulses and the stand-alone reads of the hand-off SDCs. `signoff/pending` is empty. `runs/signoff.csv` and `runs/images/routed.png` come from r14. `signoff run signoff/tumen_dc.toml --release` on r14's database, from the project's root, also gave SIGNOFF PASS (30 checks, the lock and the record among them, nothing open).
 
-Open: clk_link lands 0.12 ns late on the midpoint of its window (2.384 to 2.663 ns, 0.037 ns below the ceiling). The published pointer copies of each FIFO are not placed 10 um apart as the pointer copies are. The installed global router writes later congestion reports of a session through a stale pointer (a garbage file name in the working folder in r10 and r12, a stop with ODB-0269 in run r13); `runs/r12_uninterrupted_signoff.rst` gives the cause.
+The run before it, r12 (`runs/r12_uninterrupted_signoff.rst`, commit be29c9f, 8,603 s in one invocation), also gave SIGNOFF PASS with every own check passing, and its release run passed too. r14 differs from it in two flow changes: the clock tree aims clk_link at 2.28 ns at placement, which centres the extracted domain in its window (2.245 to 2.530 ns, against 2.384 to 2.663 ns in r12), and the congestion report names are held for the whole session, which removes the garbage-named report that the installed router wrote in r10 and r12 and the stop that it caused in run r13. CI (`make ci`) passed 9 of 9 steps on a clean clone of bccf4a9 in 1,399 s, on four threads beside a full run.
+
+Open: the published pointer copies of each FIFO, added for review case N6, are not held 10 um apart by placement as the other triplicated copies are, and the floorplan check does not count them (listed in `doc/design_review.rst`).
 
 Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.6% of lines and 96.4% of branches, 29 of 30 mutants caught over all modules and 19 of 20 in control logic); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; the own simulations and the hand-off views.
 
@@ -16,22 +18,22 @@ The RTL was frozen at commit f1d012b. It has changed once since, for review case
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, all modes, slow corner | no negative slack | +0.060 ns in func and capture, +2.447 ns in shift | r12 |
-| Hold, slow and fast | no negative slack | +0.031 ns worst (fast, func and shift), met in every mode and corner | r12 |
-| clk_link insertion, func and capture, slow | 2.1 to 2.7 ns | 2.384 to 2.663 ns (mean 2.470) | r12 |
-| clk_core insertion, slow | at most 2.7 ns | 2.094 to 2.464 ns | r12 |
-| Skew in each domain, slow | at most 0.6 ns | clk_link 0.279, clk_core 0.369, clk_cfg 0.059, scan_clk 0.373 ns | r12 |
-| Utilization | 51.5% to 52% | 51.90% (cells 1.237 mm2, macros 1.256 mm2) | r12 |
-| Aspect | at most 1.3:1 | 1.287:1 (core 2,486.40 x 1,931.58 um) | r12 |
-| Die area (goal of the locked limits) | 4.70 to 4.92 mm2 | 4.861 mm2 (2,496.96 x 1,946.70 um) | r12 |
-| Signal layers | Metal1 to Metal5 | nothing above Metal5 (sign-off routing check) | r12 |
-| Power grid | Metal5, TopMetal1, TopMetal2 | grid check passes, supply pins on TopMetal2 only | r12 |
-| Static IR drop | at most 3% per rail | 0.21% (2.47 mV) at 115.3 mW over the workload's sustained traffic | r12 |
+| Setup, all modes, slow corner | no negative slack | +0.057 ns in func and capture, +2.479 ns in shift | r14 |
+| Hold, slow and fast | no negative slack | +0.033 ns worst (fast, func, shift and capture), met in every mode and corner | r14 |
+| clk_link insertion, func and capture, slow | 2.1 to 2.7 ns | 2.245 to 2.530 ns (mean 2.335), 0.145 ns above the floor and 0.170 ns below the ceiling | r14 |
+| clk_core insertion, slow | at most 2.7 ns | 2.101 to 2.459 ns | r14 |
+| Skew in each domain, slow | at most 0.6 ns | clk_link 0.285, clk_core 0.358, clk_cfg 0.058, scan_clk 0.365 ns | r14 |
+| Utilization | 51.5% to 52% | 51.91% (cells 1.237 mm2, macros 1.256 mm2) | r14 |
+| Aspect | at most 1.3:1 | 1.287:1 (core 2,486.40 x 1,931.58 um) | r14 |
+| Die area (goal of the locked limits) | 4.70 to 4.92 mm2 | 4.861 mm2 (2,496.96 x 1,946.70 um) | r14 |
+| Signal layers | Metal1 to Metal5 | nothing above Metal5 (sign-off routing check) | r14 |
+| Power grid | Metal5, TopMetal1, TopMetal2 | grid check passes, supply pins on TopMetal2 only | r14 |
+| Static IR drop | at most 3% per rail | 0.20% (2.45 mV) at 115.2 mW over the workload's sustained traffic | r14 |
 | Zero-suppression cycles x lanes | at most 240 | 80 x 3 = 240 | bench, workload run |
-| Clock controller pulses | two per trigger, none in shift | two per trigger in clk_link and clk_core, none but scan_clk in shift | r12, make check-occ |
-| Scan shift | twelve chains | 12 chains of 237 to 1,014 flip-flops, 11,385 in all, every bit in order on the final netlist | r12, make check-scan |
-| DRC, LVS | no marker, every pin on its net | DRC clean on the main rules, LVS 11 of 11 | r12 |
-| Placed cells | about 32,000 (the first estimate); corrected in `doc/plan.rst` | 56,884 (the specification's locked ceiling is 64,000) | r12 |
+| Clock controller pulses | two per trigger, none in shift | two per trigger in clk_link and clk_core, none but scan_clk in shift | r14, make check-occ |
+| Scan shift | twelve chains | 12 chains of 237 to 1,014 flip-flops, 11,385 in all, every bit in order on the final netlist | r14, make check-scan |
+| DRC, LVS | no marker, every pin on its net | DRC clean on the main rules, LVS 11 of 11 | r14 |
+| Placed cells | about 32,000 (the first estimate); corrected in `doc/plan.rst` | 56,887 (the specification's locked ceiling is 64,000) | r14 |
 
 ## Documents
 
