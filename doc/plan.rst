@@ -215,6 +215,8 @@ The clk_link insertion delay must lie between 2.1 and 2.7 ns in functional and c
 
 The clock controllers' gating cells and muxes sit at the clock roots and count in the insertion delay.
 
+The tree aims the midpoint of clk_link's earliest and latest sink at 2.28 ns with placement parasitics, 0.12 ns below the window's centre, because routing and extraction added 0.12 ns to that midpoint in runs r10, r12 and r14. Delay cells between the port buffer and the clock controller's gate set the aim. Run r14 read 2.245 to 2.530 ns once routed, 0.145 ns above the floor and 0.170 ns below the ceiling.
+
 Resets
 ------
 
