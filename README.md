@@ -8,7 +8,7 @@ Tumen-DC is the event data concentrator core of a calorimeter front-end readout 
 
 Figures below come from run r14 (`runs/r14_clk_link_centred.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of commit bccf4a9 with an empty build folder, in one invocation from synthesis to the last own check (7,489 s). Its flow files are those of every later commit; the commits after it change documents and records only. **`signoff run` gave SIGNOFF PASS** in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, as at a release, and density is not checked) and LVS clean. Every own check passed on the same database: utilization 51.91% within 51.5% to 52% (its twins below and above the bounds failed, as they must), aspect, keep-outs and macros, insertion delay and skew for each domain, mode and corner, scan shift, four-state, clock-controller pulses and the stand-alone reads of the hand-off SDCs. `signoff/pending` is empty. `runs/signoff.csv` and `runs/images/routed.png` come from r14. `signoff run signoff/tumen_dc.toml --release` on r14's database, from the project's root, also gave SIGNOFF PASS (30 checks, the lock and the record among them, nothing open).
 
-The run before it, r12 (`runs/r12_uninterrupted_signoff.rst`, commit be29c9f, 8,603 s in one invocation), also gave SIGNOFF PASS with every own check passing, and its release run passed too. r14 differs from it in two flow changes: the clock tree aims clk_link at 2.28 ns at placement, which centres the extracted domain in its window (2.245 to 2.530 ns, against 2.384 to 2.663 ns in r12), and the congestion report names are held for the whole session, which removes the garbage-named report that the installed router wrote in r10 and r12 and the stop that it caused in run r13. CI (`make ci`) passed 9 of 9 steps on a clean clone of bccf4a9 in 1,399 s, on four threads beside a full run.
+The run before it, r12 (`runs/r12_uninterrupted_signoff.rst`, commit be29c9f, 8,603 s in one invocation), also gave SIGNOFF PASS with every own check passing, and its release run passed too. r14 differs from it in two flow changes: the clock tree aims clk_link at 2.28 ns at placement, which centres the extracted domain in its window (2.245 to 2.530 ns, against 2.384 to 2.663 ns in r12), and the congestion report names are held for the whole session, which removes the garbage-named report that the installed router wrote in r10 and r12 and the stop that it caused in run r13. CI (`make ci`) passed 9 of 9 steps on a clean clone of bccf4a9 in 1,399 s (four threads, beside a full run), and on a clean clone of 6a32a2a, whose flow files are the same, in 1,461 s (eight threads).
 
 Open: the published pointer copies of each FIFO, added for review case N6, are not held 10 um apart by placement as the other triplicated copies are, and the floorplan check does not count them (listed in `doc/design_review.rst`).
 
