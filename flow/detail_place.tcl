@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-load_stage 7_chains
+load_stage 7_spares
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
@@ -19,7 +19,7 @@ set tie_pins {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
 dict for {master pin} $tie_pins {
   set pools {8 {} 4 {}}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
+    if {[[$inst getMaster] getName] ne $master || [$inst isDoNotTouch]} {
       continue
     }
     incr ties_before
@@ -76,7 +76,7 @@ dict for {master pin} $tie_pins {
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![dict exists $tie_pins $master]} {
+  if {![dict exists $tie_pins $master] || [$inst isDoNotTouch]} {
     continue
   }
   set net [[$inst findITerm [dict get $tie_pins $master]] getNet]
@@ -106,28 +106,18 @@ connect_supplies
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
-# Copies of one triplicated bit stand at least 10 um apart, so that one strike can't
-# upset two of them. Global placement pulls them together, since they share their
-# inputs and loads, so copy_b and copy_c are pushed to either side before legalizing.
-set triples {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match *.copy_a* $name] || ![[$inst getMaster] isSequential]} {
-    continue
-  }
-  set copies [list $inst]
-  foreach other {copy_b copy_c} {
-    lappend copies [$block findInst [string map [list .copy_a .$other] $name]]
-  }
-  if {"NULL" in $copies} {
-    error "$name has no complete set of copies"
-  }
-  lappend triples $copies
-}
+# Copies of one triplicated stage and bit stand at least 10 um apart, so that one strike
+# can't upset two of them: the copy_a, copy_b and copy_c registers of tmr_reg, the reset
+# synchronizers, the FIFO halt flags and the published FIFO pointers with their
+# synchronizer stages, as synthesis listed them. Global placement pulls the copies
+# together, since they share their inputs and loads, so copies 1 and 2 are pushed to
+# either side of copy 0 before legalizing. The first round moves every group, so that the
+# stages of one synchronizer copy move by the same step and stay together; a group that
+# legalizing brings back together moves again on its own.
+set groups [triplicated_groups]
+set triples [lmap group $groups {lrange $group 1 3}]
 proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {hypot($ax - $bx, $ay - $by) / $::units}]
+  return [copy_distance $a $b]
 }
 
 proc gap {copies} {
@@ -168,8 +158,9 @@ check_placement -verbose
 
 set nearest [tcl::mathfunc::min {*}[lmap copies $triples {gap $copies}]]
 set report [open $report_dir/copies.txt w]
-puts $report [format "triplicated bits %d, closest copies %.2f um, bits under 10 um %d" \
+puts $report [format "triplicated groups %d, closest copies %.2f um, groups under 10 um %d" \
   [llength $triples] $nearest [llength [too_close $triples]]]
+puts $report [copies_summary $groups]
 close $report
 
 # Later legalization would move the copies back together, so they stay where they are.

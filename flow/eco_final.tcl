@@ -139,19 +139,12 @@ foreach repair {{-setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning} {
 }
 connect_supplies
 
-# Copies of a triplicated bit that stand closer than 10 um are pushed apart, copy_b and
-# copy_c to either side of copy_a, as at placement.
-set triples {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match *.copy_a* $name] && [[$inst getMaster] isSequential]} {
-    lappend triples [list $inst {*}[lmap other {copy_b copy_c} {$block findInst [string map [list .copy_a .$other] $name]}]]
-  }
-}
+# Copies of a triplicated stage and bit (synth/triples.txt) that stand closer than 10 um
+# are pushed apart, copies 1 and 2 to either side of copy 0, as at placement.
+set groups [triplicated_groups]
+set triples [lmap group $groups {lrange $group 1 3}]
 proc distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {hypot($ax - $bx, $ay - $by) / $::units}]
+  return [copy_distance $a $b]
 }
 
 proc too_close {triples} {
@@ -162,7 +155,7 @@ proc too_close {triples} {
 }
 
 # Each round pushes along another direction, further out, since a crowded row can send
-# a copy back beside copy_a.
+# a copy back beside copy 0.
 proc push_apart {triples spread round} {
   lassign [lindex {{1 0} {0 1} {1 1} {1 -1}} [expr {$round % 4}]] along across
   foreach copies $triples {
@@ -177,7 +170,7 @@ proc push_apart {triples spread round} {
 }
 
 set close [too_close $triples]
-puts "triplicated bits under 10 um before legalizing: [llength $close]"
+puts "triplicated groups under 10 um before legalizing: [llength $close]"
 push_apart $close 13.0 0
 set pushed [concat {*}[lmap copies $close {lrange $copies 1 2}]]
 
@@ -210,7 +203,8 @@ foreach copies $triples {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "triplicated bits under 10 um after legalizing: [llength [too_close $triples]]"
+puts "triplicated groups under 10 um after legalizing: [llength [too_close $triples]]"
+puts [copies_summary $groups]
 check_placement -verbose
 
 # Every net whose pins changed or moved loses its wires, and is routed again.

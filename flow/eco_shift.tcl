@@ -113,12 +113,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set triples {}
-foreach inst [$block getInsts] {
-  if {[string match *.copy_\[abc\]* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend triples $inst
-  }
-}
+# The copies of every triplicated stage and bit (synth/triples.txt) stay locked where the
+# last fixes left them, at least 10 um apart, so that legalizing can't bring them closer.
+set groups [triplicated_groups]
+set triples [concat {*}[lmap group $groups {lrange $group 1 3}]]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -127,6 +125,7 @@ foreach inst $triples {
   $inst setPlacementStatus LOCKED
 }
 check_placement -verbose
+puts [copies_summary $groups]
 
 # Every net whose pins changed or moved loses its wires, and is routed again.
 set touched 0

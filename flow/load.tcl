@@ -69,3 +69,60 @@ proc with_cells_released {script} {
 proc connect_supplies {} {
   with_cells_released global_connect
 }
+
+# Triplicated groups as flow/synth.tcl found them in the netlist (synth/triples.txt): one
+# {kind copy0 copy1 copy2} for each triplicated stage and bit, the copies as database
+# instances. A copy missing from the database stops the stage.
+proc triplicated_groups {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [string map {\\ ""} [$inst getName]] $inst
+  }
+  set groups {}
+  set file [open $::flow_dir/synth/triples.txt]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    set copies {}
+    foreach name [lrange $line 1 3] {
+      if {![dict exists $names $name]} {
+        error "triplicated copy $name is not in the database"
+      }
+      lappend copies [dict get $names $name]
+    }
+    lappend groups [list [lindex $line 0] {*}$copies]
+  }
+  close $file
+  if {![llength $groups]} {
+    error "no triplicated groups in $::flow_dir/synth/triples.txt"
+  }
+  return $groups
+}
+
+# distance in um between the centres of two cells, as checks/floorplan.tcl measures it
+proc copy_distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [expr {hypot(([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2.0,
+    ([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2.0)
+    / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# the nearest pair of copies in each kind of group, for the stage reports
+proc copies_summary {groups} {
+  set nearest {}
+  set close {}
+  foreach group $groups {
+    lassign $group kind a b c
+    set gap [expr {min([copy_distance $a $b], [copy_distance $b $c], [copy_distance $a $c])}]
+    if {![dict exists $nearest $kind] || $gap < [dict get $nearest $kind]} {
+      dict set nearest $kind $gap
+    }
+    dict incr close $kind [expr {$gap < 10.0}]
+  }
+  return [join [lmap kind [lsort [dict keys $nearest]] {
+    format "%s: %d groups, nearest %.2f um, %d under 10 um" $kind \
+      [llength [lsearch -all -index 0 $groups $kind]] [dict get $nearest $kind] [dict get $close $kind]
+  }] "\n"]
+}

@@ -36,21 +36,21 @@ $(FLOW_DIR)/11_detail_route.odb: $(STAMPS)/detail_route
 # Timing and electrical repair at extracted parasitics, then an incremental route. Like
 # detailed routing, it runs on a thread count of its own.
 $(STAMPS)/eco: $(FLOW_DIR)/11_detail_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/clock_procs.tcl $(OPENROAD_COMMON) $<,$(ECO_THREADS))
+	$(call stamp,flow/eco.tcl flow/clock_procs.tcl $(OPENROAD_COMMON) $< $(FLOW_DIR)/synth/triples.txt,$(ECO_THREADS))
 $(FLOW_DIR)/11_eco.odb: override THREADS = $(ECO_THREADS)
 $(FLOW_DIR)/11_eco.odb: $(STAMPS)/eco
 	$(call run_openroad,eco)
 
 # last fixes by sizing, strong buffers and hold cells, from a fresh extraction
 $(STAMPS)/eco_final: $(FLOW_DIR)/11_eco.odb FORCE
-	$(call stamp,flow/eco_final.tcl flow/clock_procs.tcl $(OPENROAD_COMMON) $<,$(ECO_THREADS))
+	$(call stamp,flow/eco_final.tcl flow/clock_procs.tcl $(OPENROAD_COMMON) $< $(FLOW_DIR)/synth/triples.txt,$(ECO_THREADS))
 $(FLOW_DIR)/12_eco_final.odb: override THREADS = $(ECO_THREADS)
 $(FLOW_DIR)/12_eco_final.odb: $(STAMPS)/eco_final
 	$(call run_openroad,eco_final)
 
 # hold in shift mode, where the crossings between domains are timed on scan_clk
 $(STAMPS)/eco_shift: $(FLOW_DIR)/12_eco_final.odb FORCE
-	$(call stamp,flow/eco_shift.tcl constraints/shift.sdc $(OPENROAD_COMMON) $<,$(ECO_THREADS))
+	$(call stamp,flow/eco_shift.tcl constraints/shift.sdc $(OPENROAD_COMMON) $< $(FLOW_DIR)/synth/triples.txt,$(ECO_THREADS))
 $(FLOW_DIR)/12_eco_shift.odb: override THREADS = $(ECO_THREADS)
 $(FLOW_DIR)/12_eco_shift.odb: $(STAMPS)/eco_shift
 	$(call run_openroad,eco_shift)

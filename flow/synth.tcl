@@ -31,6 +31,11 @@ hierarchy -check -top $top
 # Triplicated copies and synchronizer stages look like equal registers to opt_merge, which
 # would fold the three copies (and the three reset synchronizers) into one flop. Keep them.
 select -set held {t:$*ff*} {a:src=*tmr_reg.sv:*} %i {t:$*ff*} {a:src=*reset_sync.sv:*} %i %u {t:$*ff*} {a:src=*sync_bit.sv:*} %i %u
+# The first published copy of each FIFO pointer is staged in wr_staged or rd_staged, which
+# carry no keep of their own. Unheld, opt_merge folds the staged register of one kept copy
+# into it, and one flop then feeds two of the three published copies.
+select -set staged {w:*.wr_staged} {w:*.rd_staged} %u {%ci1:+[Q]} {t:$*ff*} %i
+select -set held @held @staged %u
 setattr -set keep 1 @held
 tee -o $out/held.txt select -count @held
 
@@ -73,23 +78,55 @@ close $report
 
 write_verilog -noattr -noexpr -nohex -nodec $out/$top.v
 
-# three copies of every triplicated bit, counted in the netlist
-set counts {0 0 0}
+# Triplicated groups, found in the netlist: the copy_a, copy_b and copy_c registers of
+# tmr_reg, and the generate loops over three copies (reset synchronizers, foreign reset
+# synchronizers, FIFO halt flags and published FIFO pointers with their synchronizer
+# stages). Each group is one stage and bit with its three copies. The first published copy
+# is staged in the FIFO's own wr_staged or rd_staged register. Placement holds each group's
+# copies apart; the list goes to flow/load.tcl (triplicated_groups).
+set loops {reset_copy reset foreign_reset reset wr_halt halt rd_halt halt wr_publish pointer rd_publish pointer}
+set groups {}
 set netlist [open $out/$top.v]
 foreach line [split [read $netlist] "\n"] {
-  if {[regexp {^\s+sg13g2_\S*df\S*\s+\\?(\S+)} $line -> name]} {
-    foreach copy {copy_a copy_b copy_c} position {0 1 2} {
-      if {[string first .$copy $name] >= 0} {
-        lset counts $position [expr {[lindex $counts $position] + 1}]
-      }
-    }
+  if {![regexp {^\s+sg13g2_\S*df\S*\s+\\?(\S+)} $line -> name]} {
+    continue
   }
+  # the key leaves out the copy and the flop type that synthesis appended
+  regsub {\$_[A-Z0-9_]+_$} $name "" stem
+  if {[regexp {^(.*)\.copy_([abc])(.*)$} $stem -> owner copy rest]} {
+    set kind register
+    set key "$owner.copy_*$rest"
+    set index [string map {a 0 b 1 c 2} $copy]
+  } elseif {[regexp {^(.*?)(reset_copy|foreign_reset|wr_halt|rd_halt|wr_publish|rd_publish)\[([012])\](.*)$} $stem -> owner loop index rest]} {
+    set kind [dict get $loops $loop]
+    set key "$owner$loop\[*\]$rest"
+  } elseif {[regexp {^(.*)\.(wr|rd)_staged(.*)$} $stem -> owner side rest]} {
+    set kind pointer
+    set key "$owner.${side}_publish\[*\].staged$rest"
+    set index 0
+  } else {
+    continue
+  }
+  dict set groups $key kind $kind
+  dict set groups $key $index $name
 }
 close $netlist
-set report [open $out/tmr.txt w]
-puts $report "copy_a copy_b copy_c"
-puts $report $counts
+set counts {register 0 reset 0 halt 0 pointer 0}
+set incomplete {}
+set report [open $out/triples.txt w]
+puts $report "# written by flow/synth.tcl: kind, then the copies of one triplicated stage and bit"
+dict for {key group} $groups {
+  if {![dict exists $group 0] || ![dict exists $group 1] || ![dict exists $group 2]} {
+    lappend incomplete $key
+    continue
+  }
+  dict incr counts [dict get $group kind]
+  puts $report [list [dict get $group kind] [dict get $group 0] [dict get $group 1] [dict get $group 2]]
+}
 close $report
-if {[lindex $counts 0] == 0 || [llength [lsort -unique $counts]] != 1} {
-  error "triplicated registers were merged or lost: $counts"
+set report [open $out/tmr.txt w]
+puts $report "triplicated groups by kind: $counts, incomplete [llength $incomplete]"
+close $report
+if {[llength $incomplete] || 0 in [dict values $counts]} {
+  error "triplicated copies were merged or lost: $counts, incomplete: [lrange $incomplete 0 9]"
 }
