@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 FLOW_DIR ?= build/flow
-CORE_SIZE ?= 2486.4 1931.58
+CORE_SIZE ?= 2501.76 1942.92
 MODES := func shift capture
 
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
@@ -101,8 +101,14 @@ $(STAMPS)/chains: $(FLOW_DIR)/6_global_place.odb FORCE
 $(FLOW_DIR)/7_chains.odb: $(STAMPS)/chains
 	$(call run_openroad,chains)
 
-$(STAMPS)/detail_place: $(FLOW_DIR)/7_chains.odb FORCE
-	$(call stamp,flow/detail_place.tcl $(OPENROAD_COMMON) $<)
+# spare cells for metal-only changes, placed beside the logic after global placement
+$(STAMPS)/spares: $(FLOW_DIR)/7_chains.odb FORCE
+	$(call stamp,flow/spares.tcl $(OPENROAD_COMMON) $<)
+$(FLOW_DIR)/7_spares.odb: $(STAMPS)/spares
+	$(call run_openroad,spares)
+
+$(STAMPS)/detail_place: $(FLOW_DIR)/7_spares.odb FORCE
+	$(call stamp,flow/detail_place.tcl $(OPENROAD_COMMON) $< $(FLOW_DIR)/synth/triples.txt)
 $(FLOW_DIR)/8_detail_place.odb: $(STAMPS)/detail_place
 	$(call run_openroad,detail_place)
 
@@ -198,15 +204,22 @@ check-floorplan-bounds: $(CHECK_DATABASE)
 	  else echo "utilization check passed a database $$side its bounds"; exit 1; fi; \
 	done
 
-# the same check must fail on a copy with a turned bank and two copies of one bit side by side
+# The same check must fail on a copy with a turned bank, copies of one register bit, of
+# one reset synchronizer stage and of one published pointer bit side by side, a copy reset
+# from its sibling's synchronizer, and a spare cell missing. Each of those items must fail.
+DAMAGE_ITEMS := orientation bank 2|triplicated registers|triplicated reset synchronizers|triplicated published pointers|copy resets|spare clusters
 check-floorplan-damaged: $(CHECK_DATABASE)
 	@mkdir -p build/checks
 	DATABASE=$(CHECK_DATABASE) DAMAGED=build/checks/damaged.odb \
 	  openroad -no_init -no_splash -exit checks/floorplan_damage.tcl > build/checks/damage.log 2>&1
 	@if DATABASE=build/checks/damaged.odb openroad -no_init -no_splash -exit checks/floorplan.tcl \
 	  > build/checks/damaged.log 2>&1; then \
-	  echo "floorplan check passed a damaged database"; exit 1; \
-	else grep -E "^FAIL" build/checks/damaged.log; echo "floorplan check failed on the damaged database, as it must"; fi
+	  echo "floorplan check passed a damaged database"; exit 1; fi
+	@grep -E "^FAIL" build/checks/damaged.log
+	@items='$(DAMAGE_ITEMS)'; IFS='|'; missing=0; for item in $$items; do \
+	  grep -q "^FAIL $$item:" build/checks/damaged.log || { echo "floorplan check did not fail $$item"; missing=1; }; \
+	done; test $$missing -eq 0
+	@echo "floorplan check failed on the damaged database, item by item, as it must"
 
 # descriptor queue upsets, unit level
 test-descriptors:

@@ -189,41 +189,64 @@ foreach script [glob -nocomplain flow/*.tcl] {
 }
 check "routing layers" [expr {$settings > 0 && ![llength $wrong_layers]}] "$settings settings of the signal layers in flow/, wrong: [join $wrong_layers {, }]"
 
-# triplicated copies at least 10 um apart
+# Triplicated copies at least 10 um apart, centre to centre, found here by name: the
+# copy_a, copy_b and copy_c registers of tmr_reg, and the generate loops over three copies,
+# which are the reset synchronizers (reset_copy, foreign_reset), the FIFO halt flags
+# (wr_halt, rd_halt) and the published FIFO pointers (wr_publish, rd_publish) with their
+# synchronizer stages. The first published pointer copy is staged in the FIFO's own
+# wr_staged or rd_staged register. A group is one stage and bit; it must hold three copies.
+set loop_kinds {reset_copy {reset synchronizers} foreign_reset {reset synchronizers} wr_halt {halt flags}
+  rd_halt {halt flags} wr_publish {published pointers} rd_publish {published pointers}}
 set copies {}
 foreach inst $cells {
-  if {[regexp {^(.*)\.copy_([abc])(\\?\[\d+\\?\])?\$} [$inst getName] -> owner copy bit]} {
-    dict lappend copies "$owner$bit" $copy $inst
-  }
-}
-set groups 0
-set close 0
-set incomplete 0
-set nearest 1e9
-set example ""
-dict for {key members} $copies {
-  if {[llength $members] != 6} {
-    incr incomplete
+  if {![[$inst getMaster] isSequential]} {
     continue
   }
-  incr groups
-  set places {}
-  foreach {copy inst} $members {
-    lassign [$inst getLocation] x y
-    set box [$inst getBBox]
-    lappend places [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-  }
-  foreach {i j} {0 2 0 4 2 4} {
-    set distance [expr {hypot([lindex $places $i] - [lindex $places $j], [lindex $places [expr {$i + 1}]] - [lindex $places [expr {$j + 1}]])}]
-    set nearest [expr {min($nearest, $distance)}]
-    if {$distance < 10.0} {
-      incr close
-      set example $key
-    }
+  set name [string map {\\ ""} [$inst getName]]
+  regsub {\$_[A-Z0-9_]+_$} $name "" stem
+  if {[regexp {^(.*)\.copy_([abc])(\[\d+\])?$} $stem -> owner copy bit]} {
+    dict set copies "registers $owner$bit" $copy $inst
+  } elseif {[regexp {^(.*?)(reset_copy|foreign_reset|wr_halt|rd_halt|wr_publish|rd_publish)\[([012])\](.*)$} $stem -> owner loop copy rest]} {
+    dict set copies "[dict get $loop_kinds $loop] $owner$loop\[*\]$rest" $copy $inst
+  } elseif {[regexp {^(.*)\.(wr|rd)_staged(.*)$} $stem -> owner side rest]} {
+    dict set copies "published pointers $owner.${side}_publish\[*\].staged$rest" 0 $inst
   }
 }
-check "triplicated copies" [expr {$groups > 0 && $close == 0 && $incomplete == 0}] \
-  [format "%d bits, %d pairs closer than 10 um, %d incomplete, nearest %.1f um %s" $groups $close $incomplete $nearest $example]
+foreach kind {registers {reset synchronizers} {halt flags} {published pointers}} {
+  set groups 0
+  set close 0
+  set incomplete 0
+  set nearest 1e9
+  set example ""
+  dict for {key members} $copies {
+    if {![string match "$kind *" $key]} {
+      continue
+    }
+    if {[dict size $members] != 3} {
+      incr incomplete
+      set example "[string range $key [string length $kind] end] incomplete"
+      continue
+    }
+    incr groups
+    set places [lmap inst [dict values $members] {
+      set box [$inst getBBox]
+      list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    }]
+    foreach {i j} {0 1 0 2 1 2} {
+      lassign [lindex $places $i] xi yi
+      lassign [lindex $places $j] xj yj
+      set distance [expr {hypot($xi - $xj, $yi - $yj)}]
+      set nearest [expr {min($nearest, $distance)}]
+      if {$distance < 10.0} {
+        incr close
+        set example [format "%s at %.1f um" [string range $key [string length $kind] end] $distance]
+      }
+    }
+  }
+  check "triplicated $kind" [expr {$groups > 0 && $close == 0 && $incomplete == 0}] \
+    [format "%d groups, %d pairs closer than 10 um, %d incomplete, nearest %.1f um%s" $groups $close $incomplete $nearest \
+      [expr {$example eq "" ? "" : ", e.g. [string trim $example]"}]]
+}
 
 # reset of each copy from its own synchronizer, traced back through the bypass and buffers
 proc reset_sources {net depth} {
@@ -274,6 +297,82 @@ foreach inst $cells {
   }
 }
 check "copy resets" [expr {$checked > 0 && $wrong == 0}] "$checked triplicated flip-flops traced, $wrong not reset by their own synchronizer $example"
+
+# Spare clusters, found by name (spare_<cluster>_<role>): each complete, placed, its gates
+# and ties dont_touch, its flip-flops free for the tree builder and clocked, and every
+# other input held low by a tie cell of its own cluster.
+set spare_roles {inv_a sg13g2_inv_1 inv_b sg13g2_inv_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1
+  andor sg13g2_a21o_1 mux sg13g2_mux2_1 buf sg13g2_buf_2 flop_a sg13g2_sdfrbpq_1 flop_b sg13g2_sdfrbpq_1
+  tie_a sg13g2_tielo tie_b sg13g2_tielo tie_c sg13g2_tielo}
+set clusters {}
+foreach inst $cells {
+  if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> index role]} {
+    dict set clusters $index $role $inst
+  }
+}
+set faulty 0
+set example ""
+set spare_area 0.0
+set spare_flops 0
+dict for {index members} $clusters {
+  set faults {}
+  dict for {role master} $spare_roles {
+    if {![dict exists $members $role]} {
+      lappend faults "no $role"
+      continue
+    }
+    set inst [dict get $members $role]
+    set cell [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+    if {[$cell getName] ne $master} {
+      lappend faults "$role is [$cell getName]"
+    }
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
+      lappend faults "$role [$inst getPlacementStatus]"
+    }
+    if {[string match tie_* $role]} {
+      if {![$inst isDoNotTouch]} {
+        lappend faults "$role not dont_touch"
+      }
+      continue
+    }
+    if {[$cell isSequential]} {
+      incr spare_flops
+      if {[$inst isDoNotTouch]} {
+        lappend faults "$role dont_touch"
+      }
+      if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+        lappend faults "$role unclocked"
+      }
+    } elseif {![$inst isDoNotTouch]} {
+      lappend faults "$role not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set tied 0
+      if {[set net [$iterm getNet]] ne "NULL"} {
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal] && [string match spare_${index}_tie_* [[$term getInst] getName]] &&
+              [[[$term getInst] getMaster] getName] eq "sg13g2_tielo"} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend faults "$role/[[$iterm getMTerm] getName] not tied low"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    incr faulty
+    set example "spare_$index: [join $faults {, }]"
+  }
+}
+check "spare clusters" [expr {[dict size $clusters] > 0 && $faulty == 0}] \
+  [format "%d clusters, %d faulty, %.0f um2, %.2f%% of the other standard cells %s" [dict size $clusters] $faulty \
+    $spare_area [expr {100.0 * $spare_area / max(1.0, $cell_area - $spare_area)}] $example]
 
 # scan: every flip-flop outside the clock controllers is a scan flip-flop
 set flops 0
@@ -382,7 +481,8 @@ for {set chain 0} {$chain < 12 && $stitched == 12} {incr chain} {
   dict lappend lengths [lindex [dict keys $clocks] 0] $length
 }
 if {$stitched == 12} {
-  check "chain coverage" [expr {$walked == $flops}] "$walked of $flops scan flip-flops on a chain"
+  check "chain coverage" [expr {$walked == $flops - $spare_flops}] \
+    "$walked of [expr {$flops - $spare_flops}] scan flip-flops on a chain, $spare_flops spare flip-flops off the chains"
   dict for {clock values} $lengths {
     set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
     check "chain balance $clock" [expr {$spread <= 1 + [tcl::mathfunc::max {*}$values] / 100}] "lengths $values"

@@ -28,4 +28,34 @@ set victim [$block findInst [string map {.copy_a .copy_c} [$first getName]]]
 [$victim findITerm RESET_B] disconnect
 [$victim findITerm RESET_B] connect $shared
 
+# a clk_core reset synchronizer copy and a published pointer copy moved onto a sibling
+set names {}
+foreach inst [$block getInsts] {
+  dict set names [string map {\\ ""} [$inst getName]] $inst
+}
+proc stem {names pattern} {
+  set found [lsearch -inline -glob [dict keys $names] $pattern]
+  if {$found eq ""} {
+    error "no cell matches $pattern"
+  }
+  return [dict get $names $found]
+}
+foreach {moved sibling} {
+  {reset_copy[1].u_reset_core.stage_b*} {reset_copy[0].u_reset_core.stage_b*}
+  {link[0].u_ingest.u_fifo.wr_publish[1].gray_copy[0]*} {link[0].u_ingest.u_fifo.wr_publish[0].gray_copy[0]*}
+} {
+  set moved [stem $names [string map {[ \\[ ] \\]} $moved]]
+  set sibling [stem $names [string map {[ \\[ ] \\]} $sibling]]
+  $moved setPlacementStatus PLACED
+  $moved setLocation {*}[$sibling getLocation]
+}
+
+# one spare gate missing
+set spare [$block findInst spare_0_nand]
+if {$spare eq "NULL"} {
+  error "no spare_0_nand"
+}
+$spare setDoNotTouch 0
+odb::dbInst_destroy $spare
+
 write_db $::env(DAMAGED)

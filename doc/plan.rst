@@ -159,7 +159,11 @@ Triplication
 
 Pointers, state machines, the fast-command counters, the lost-event counter and the configuration registers are triplicated. Each copy loads from the vote of all three every cycle, so an upset is scrubbed at the next edge, and these registers are never clock-gated. Each voter flags a disagreement, which sets a sticky bit and counts in the voter register of its domain (LINK_VOTER, CORE_VOTER, CFG_VOTER).
 
-Each domain has three reset synchronizers, one for each copy, so that an upset in a synchronizer resets one copy only and the vote restores it. A foreign reset that clears triplicated registers is synchronized three times in the same way. Synthesis keeps the copies apart with keep attributes, and the netlist is checked by counting the copies by name. Placement keeps the copies of one bit at least 10 um apart, so that one particle strike cannot flip two of them.
+Each domain has three reset synchronizers, one for each copy, so that an upset in a synchronizer resets one copy only and the vote restores it. A foreign reset that clears triplicated registers is synchronized three times in the same way. Each asynchronous FIFO publishes its Gray pointer in three copies, each staged, held and synchronized on its own and voted after the synchronizers, and halts each side by three flags, one for each reset copy.
+
+Synthesis keeps the copies apart with keep attributes. The first published copy is staged in the FIFO's own ``wr_staged`` or ``rd_staged`` register, which has no keep of its own in the RTL; without one, synthesis folded it into the staged register of the third copy, so that one flip-flop fed two of the three published copies (104 pointer bits in all). flow/synth.tcl therefore holds those registers too, and writes the list of triplicated groups, found by name in the netlist: one group for each stage and bit, with its three copies. The four kinds are the ``copy_a``, ``copy_b`` and ``copy_c`` registers of ``tmr_reg``, the reset synchronizers (``reset_copy``, ``foreign_reset``), the FIFO halt flags (``wr_halt``, ``rd_halt``) and the published FIFO pointers (``wr_publish``, ``rd_publish``) with their staged registers and synchronizer stages. Synthesis stops on an incomplete group.
+
+Placement keeps the copies of every group at least 10 um apart, centre to centre, so that one particle strike cannot flip two of them. A strike that flipped stage_b of two adjacent clk_core reset synchronizer copies would reset two of the three copies of every triplicated clk_core register for a cycle, and the vote would take the reset value; one that flipped the same bit of two published pointer copies, or of two of their synchronizers, would make an empty FIFO look non-empty. Detailed placement pushes copies 1 and 2 of each group to either side of copy 0 and legalizes; its first round moves every group, so that the stages of one synchronizer copy move by the same step and stay together. Groups that legalizing brings back together move again, further out, and a group once apart is locked. Both ECO rounds and the last-fixes stage push apart any copy that repair brought closer, and the shift-mode hold stage keeps them locked. checks/floorplan.tcl finds the groups by name in the database on its own, and fails on an incomplete group or a pair closer than 10 um.
 
 Clocks
 ------
@@ -301,6 +305,50 @@ The standard-cell rows are fed by Metal1 rails. Horizontal Metal5 straps run acr
 
 Sizes and margins
 -----------------
+
+Spare cells
+~~~~~~~~~~~
+
+A late logic fix to the released block should need new metal only, so the flow places clusters of spare cells after global placement and stitching (flow/spares.tcl, stage ``7_spares``). Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use in a patch
+     - Area (um2, LEF)
+   * - two sg13g2_inv_1
+     - polarity of a term or an output; two make a buffer
+     - 10.89
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - a gating or an added term; with the inverters, any two-input function
+     - 14.52
+   * - sg13g2_a21o_1 (AND-OR)
+     - an enable or set term on an existing signal in one cell
+     - 12.70
+   * - sg13g2_mux2_1
+     - a select, or a hold path for a register without an enable
+     - 18.14
+   * - sg13g2_buf_2
+     - a stronger driver or a hold delay on a patched net
+     - 9.07
+   * - two sg13g2_sdfrbpq_1
+     - an added pipeline stage or state bit, with reset, of the design's own flip-flop type
+     - 127.01
+   * - three sg13g2_tielo
+     - hold every input low, at most eight loads each (the kit's fanout limit)
+     - 21.77
+   * - cluster
+     -
+     - 214.1
+
+The flip-flops are held in reset (RESET_B low), are off the scan chains (SCE, SCD and D low) and take their clock from the root net of the domain of the nearest functional flip-flop, so that the tree builder balances them with the other sinks and a patch that uses one needs no clock wire of its own. The gates and ties are dont_touch; the flip-flops are left free, because a dont_touch sink stops the tree builder. Detailed placement shares the design's tie cells but leaves the spares' own ties alone.
+
+Size. The clusters take 1.1% of the standard-cell area at the spare stage, tie cells aside. The clock tree, the repairs and the shared ties take the standard cells from 1.130 mm2 at that stage to 1.237 mm2 in the routed database of run r14, 9.5% more, so the spares come to about 1% of the routed cell area. At 1.130 mm2 this gives 58 clusters of 214.1 um2, 12,400 um2 (the run records give the count of each run).
+
+Spacing. The clusters stand on a square grid over the standard-cell area: the core less 10 um at its edges, less each macro with 50 um around it (the 20 um keep-out and half a cluster's width, rounded up) and less the placement blockages, all found by query. The grid pitch is bisected until the free grid points number the clusters wanted, which gives about 223 um. A standard cell away from the macros then lies within half a pitch in x and in y of a grid point, at most about 223 um of Manhattan wire from the nearest spare of each kind. The channels between the banks hold no grid point, since no point lies 50 um clear of the macros there, so a patch in a channel takes its spares from the channel's mouth or the band beside it. The cluster's gates lie in one row at the grid point and its flip-flops and ties in the row below, before legalizing.
+
+Finding a spare. The cells are named ``spare_<cluster>_<role>``, with the roles ``inv_a``, ``inv_b``, ``nand``, ``nor``, ``andor``, ``mux``, ``buf``, ``flop_a``, ``flop_b`` and ``tie_a`` to ``tie_c``. A spare is free while its output pin (Y, X or Q) has no net. An ECO script takes every cell whose name matches ``spare_*_<role>`` for the kind it needs, keeps the free ones, and picks the one with the smallest Manhattan distance from its centre to the centroid of the pins that the patch connects. It then disconnects the input pins it uses from the cluster's tie net, connects them and the output to the patch's nets, and routes the touched nets incrementally. A flip-flop's D, RESET_B and Q are taken that way; its clock stays on the tree. checks/floorplan.tcl checks each cluster: complete, placed, gates and ties dont_touch, flip-flops free and clocked, and every other input tied low by a tie of its own cluster. The spare flip-flops are the only scan flip-flops off the chains.
 
 Alignment window
 ~~~~~~~~~~~~~~~~
