@@ -344,9 +344,9 @@ A late logic fix to the released block should need new metal only, so the flow p
 
 The flip-flops are held in reset (RESET_B low), are off the scan chains (SCE, SCD and D low) and take their clock from the root net of the domain of the nearest functional flip-flop, so that the tree builder balances them with the other sinks and a patch that uses one needs no clock wire of its own. The gates and ties are dont_touch; the flip-flops are left free, because a dont_touch sink stops the tree builder. Detailed placement shares the design's tie cells but leaves the spares' own ties alone.
 
-Size. The clusters take 1.1% of the standard-cell area at the spare stage, tie cells aside. The clock tree, the repairs and the shared ties take the standard cells from 1.130 mm2 at that stage to 1.237 mm2 in the routed database of run r14, 9.5% more, so the spares come to about 1% of the routed cell area. At 1.130 mm2 this gives 58 clusters of 214.1 um2, 12,400 um2 (the run records give the count of each run).
+Size. The clusters take 1.1% of the standard-cell area at the spare stage, tie cells aside. The clock tree, the repairs and the shared ties take the standard cells from 1.130 mm2 at that stage to 1.237 mm2 in the routed database of run r14, 9.5% more, so the spares come to about 1% of the routed cell area. With the kept staged registers the non-tie cells at that stage come to about 1.14 mm2, which asks for 59 clusters of 214.1 um2; the grid below gives a few more, and the run records give each run's count and area.
 
-Spacing. The clusters stand on a square grid over the standard-cell area: the core less 10 um at its edges, less each macro with 50 um around it (the 20 um keep-out and half a cluster's width, rounded up) and less the placement blockages, all found by query. The grid pitch is bisected until the free grid points number the clusters wanted, which gives about 223 um. A standard cell away from the macros then lies within half a pitch in x and in y of a grid point, at most about 223 um of Manhattan wire from the nearest spare of each kind. The channels between the banks hold no grid point, since no point lies 50 um clear of the macros there, so a patch in a channel takes its spares from the channel's mouth or the band beside it. The cluster's gates lie in one row at the grid point and its flip-flops and ties in the row below, before legalizing.
+Spacing. The clusters stand on a square grid over the standard-cell area: the core less 10 um at its edges, less each macro with 50 um around it (the 20 um keep-out and half a cluster's width, rounded up) and less the placement blockages, all found by query. The grid pitch steps down by 0.5 um from twice the even spread over the whole core until the free grid points number the clusters wanted or a few more (the count does not fall steadily with the pitch), which gives about 223 um. A standard cell away from the macros then lies within half a pitch in x and in y of a grid point, at most about 223 um of Manhattan wire from the nearest spare of each kind. The channels between the banks hold no grid point, since no point lies 50 um clear of the macros there, so a patch in a channel takes its spares from the channel's mouth or the band beside it. The cluster's gates lie in one row at the grid point and its flip-flops and ties in the row below, before legalizing.
 
 Finding a spare. The cells are named ``spare_<cluster>_<role>``, with the roles ``inv_a``, ``inv_b``, ``nand``, ``nor``, ``andor``, ``mux``, ``buf``, ``flop_a``, ``flop_b`` and ``tie_a`` to ``tie_c``. A spare is free while its output pin (Y, X or Q) has no net. An ECO script takes every cell whose name matches ``spare_*_<role>`` for the kind it needs, keeps the free ones, and picks the one with the smallest Manhattan distance from its centre to the centroid of the pins that the patch connects. It then disconnects the input pins it uses from the cluster's tie net, connects them and the output to the patch's nets, and routes the touched nets incrementally. A flip-flop's D, RESET_B and Q are taken that way; its clock stays on the tree. checks/floorplan.tcl checks each cluster: complete, placed, gates and ties dont_touch, flip-flops free and clocked, and every other input tied low by a tie of its own cluster. The spare flip-flops are the only scan flip-flops off the chains.
 

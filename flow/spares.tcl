@@ -105,22 +105,15 @@ proc grid_points {pitch} {
   return $points
 }
 
-# The pitch is bisected until the grid's free points number the clusters wanted.
-set low 20.0
-set high [expr {max([$core dx], [$core dy]) / double($units)}]
-for {set step 0} {$step < 40} {incr step} {
-  set pitch [expr {($low + $high) / 2}]
-  set points [grid_points $pitch]
-  if {[llength $points] == $wanted} {
-    break
-  } elseif {[llength $points] > $wanted} {
-    set low $pitch
-  } else {
-    set high $pitch
+# The pitch steps down by 0.5 um from twice the even spread over the whole core, and the
+# first grid whose free points number the clusters wanted or more is taken. The count
+# does not fall steadily with the pitch, so the grid may hold a few clusters more.
+set pitch [expr {2.0 * sqrt([$core dx] * double([$core dy]) / $wanted) / $units}]
+while {[llength [set points [grid_points $pitch]]] < $wanted} {
+  set pitch [expr {$pitch - 0.5}]
+  if {$pitch < 20.0} {
+    error "no spare grid gives $wanted clusters"
   }
-}
-if {abs([llength $points] - $wanted) > max(2, $wanted / 20)} {
-  error "spare grid gives [llength $points] clusters for $wanted wanted"
 }
 
 # the clock root net of each domain, and the flip-flops on it
