@@ -28,10 +28,13 @@ set victim [$block findInst [string map {.copy_a .copy_c} [$first getName]]]
 [$victim findITerm RESET_B] disconnect
 [$victim findITerm RESET_B] connect $shared
 
-# a clk_core reset synchronizer copy and a published pointer copy moved onto a sibling
+# a clk_core reset synchronizer copy and a published pointer copy moved onto a sibling,
+# found among the flip-flops (tie cells carry the names of the flops that they fed)
 set names {}
 foreach inst [$block getInsts] {
-  dict set names [string map {\\ ""} [$inst getName]] $inst
+  if {[[$inst getMaster] isSequential]} {
+    dict set names [string map {\\ ""} [$inst getName]] $inst
+  }
 }
 proc stem {names pattern} {
   set found [lsearch -inline -glob [dict keys $names] $pattern]
