@@ -286,11 +286,15 @@ for {set eco_round 1} {$eco_round <= 2} {incr eco_round} {
     }
   }
   detailed_placement
-  for {set round 1} {$round < 12 && [llength [set close [too_close $close]]]} {incr round} {
+  # Every group is measured again after each legalizing, since a resized copy that was
+  # not pushed can also be moved next to a sibling (ECO round 1 of run r16: one tmr_reg
+  # group at 8.18 um, which only the pushed groups' check had missed).
+  for {set round 1} {$round < 12 && [llength [set close [too_close $triples]]]} {incr round} {
     foreach inst $pushed {
       $inst setPlacementStatus LOCKED
     }
     push_apart $close [expr {13.0 + 4.0 * $round}] $round
+    lappend pushed {*}[concat {*}[lmap copies $close {lrange $copies 1 2}]]
     detailed_placement
   }
   foreach inst $locked {
