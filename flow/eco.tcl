@@ -208,6 +208,14 @@ for {set eco_round 1} {$eco_round <= 2} {incr eco_round} {
     }
     set inst [get_cells -of_objects $drivers]
     set master [get_property $inst ref_name]
+    if {[get_full_name $drivers] in $upsized} {
+      continue
+    }
+    # an SRAM output pin over its limit (run r16: bank 5 B_DOUT[8], 66.5 fF of 64)
+    if {[buffer_macro_output $drivers]} {
+      lappend upsized [get_full_name $drivers]
+      continue
+    }
     if {[get_full_name $inst] in $upsized || ![regexp {^(sg13g2_.*)_(\d+)$} $master -> family size]} {
       continue
     }

@@ -126,3 +126,34 @@ proc copies_summary {groups} {
       [llength [lsearch -all -index 0 $groups $kind]] [dict get $nearest $kind] [dict get $close $kind]
   }] "\n"]
 }
+
+# An SRAM output pin over its capacitance limit at the extracted parasitics gets a buffer
+# on its net, 30 um from the pin towards the loads (or at the loads when they are
+# nearer), so that the macro drives a short wire and the buffer the rest. Detailed
+# placement then legalizes it outside the macro's halo. Returns 1 if it buffered.
+proc buffer_macro_output {driver} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {![[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$inst findITerm [get_property $driver lib_pin_name]] getAvgXY] - pin_x pin_y
+  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set load_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set load_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set distance [expr {max(1.0, hypot($load_x - $pin_x, $load_y - $pin_y))}]
+  set share [expr {min(1.0, 30.0 * $units / $distance)}]
+  with_cells_released {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+      -location [list [expr {($pin_x + $share * ($load_x - $pin_x)) / $units}] [expr {($pin_y + $share * ($load_y - $pin_y)) / $units}]] \
+      -buffer_name macro_output_buffer -net_name macro_output_net
+  }
+  return 1
+}

@@ -152,7 +152,8 @@ foreach point $points {
   set prefix spare_$count
   set nets {}
   foreach tie {tie_a tie_b tie_c} {
-    dict set nets $tie [odb::dbNet_create $block ${prefix}_$tie]
+    # a net named like its cell would have the cell renamed (flow/eco.tcl)
+    dict set nets $tie [odb::dbNet_create $block ${prefix}_low_[string index $tie end]]
   }
   lassign [nearest_root $px $py] clock_net domain
   dict incr domains $domain
