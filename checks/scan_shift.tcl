@@ -63,13 +63,20 @@ if {![llength $models]} {
 set handle [open $netlist]
 set text [read $handle]
 close $handle
+# The spare flip-flops (spare_<cluster>_flop_a and _b, flow/spares.tcl) are off the
+# chains by design, their scan inputs tied low; checks/floorplan.tcl checks their ties.
 set scan_flops {}
+set spares 0
 dict for {name entry} [read_instances $text] {
   if {[dict exists [lindex $entry 1] SCD]} {
+    if {[regexp {^\\?spare_\d+_flop_[ab]$} $name]} {
+      incr spares
+      continue
+    }
     lappend scan_flops $name
   }
 }
-puts "netlist $netlist: [llength $scan_flops] scan flip-flops"
+puts "netlist $netlist: [llength $scan_flops] scan flip-flops on the chains, $spares spare flip-flops left out"
 if {![llength $scan_flops]} {
   fail "no scan flip-flops in $netlist"
 }
