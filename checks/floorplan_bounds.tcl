@@ -5,12 +5,13 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 
-# below: buffers removed until the cells lose 2% of the core
+# below: buffers removed until the cells lose 2% of the core (dont_touch ones, the spare
+# buffers among them, stay, since the database refuses to remove them)
 if {$::env(SIDE) eq "below"} {
   set removed 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
+    if {![string match sg13g2_buf_* [$master getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set removed [expr {$removed + double([$master getWidth]) * [$master getHeight]}]
