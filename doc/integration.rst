@@ -80,7 +80,7 @@ The SRAMs are timed from the kit's Liberty at every corner. Extraction sees them
 Outline and pins
 ----------------
 
-The core is 2,486.40 x 1,931.58 um (aspect 1.287:1) inside a die of 2,496.96 x 1,946.70 um (4.861 mm2), set from the measured cell area. The LEF gives the outline and the pins.
+The core is 2,501.76 x 1,942.92 um (aspect 1.288:1) inside a die of 2,512.32 x 1,958.04 um (4.919 mm2), set from the measured cell area. The LEF gives the outline and the pins.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +360,11 @@ test_mode selects scan_clk at the clock muxes of clk_link, clk_core and clk_cfg,
      - 11,385
 
 Chain i runs from scan_in[i] to scan_out[i]. A shift of the longest chain takes 1,014 scan_clk cycles, 40.6 us at 25 MHz. The chains are stitched after placement (``flow/chains.tcl``), and their order is in the build's ``reports/chains.txt``, not in a committed file.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 63 clusters of spare cells (run r16), each with two inverters, a NAND2, a NOR2, an a21o, a mux2, a buf_2, two scan flip-flops with reset and three tie-low cells, on a grid of 223.1 um over the standard-cell area: 13,488 um2 in all. Their inputs are tied low and their outputs are open. The flip-flops are held in reset and are on the clock tree of their region's domain (42 clusters on clk_core, 19 on clk_link, 2 on clk_cfg), off the scan chains. A logic change to the block can use them with new metal only, as described in *Tumen-DC design*, section Spare cells. They are named ``spare_<cluster>_<role>`` in the netlist.
 
 Not run or estimated
 ~~~~~~~~~~~~~~~~~~~~
