@@ -74,7 +74,7 @@ Each finding names the testbench run (a +test= value) or flow run that will cove
      - moderate
      - The copies of one bit are placed at least 10 um apart.
      - placement check
-     - passes on the final database (nearest 10.3 um, r14): the copies are locked once separated, and the ECO pushes apart any that repair brought closer. The published pointer copies of the FIFOs (N6) are not held apart.
+     - passes on the final database of r17 for every triplicated group, of four kinds found by name: 619 tmr_reg register bits (nearest 10.1 um), 10 reset synchronizer stages (10.3 um), 2 FIFO halt flags (10.3 um) and 416 published FIFO pointer bits with their staged registers and synchronizer stages (10.1 um). Synthesis lists the groups and stops on an incomplete one; placement, both ECO rounds and the last fixes push apart and lock them, and the shift-mode hold stage keeps them locked. checks/floorplan.tcl counts each kind on its own and fails on an incomplete group or a pair under 10 um: it failed r14's database (reset synchronizers 3.8 um, halt flags 3.9 um, published pointers 255 pairs under 10 um and 104 incomplete groups) and fails a damaged copy with one reset synchronizer copy and one published pointer copy on a sibling (make check-floorplan-damaged).
    * - R11
      - The clk_link window of 2.1 to 2.7 ns holds at one corner only. Delays scale by about 0.72 to typical and 0.52 to fast, so a tree of 2.4 ns at slow reads about 1.25 ns at fast.
      - moderate
@@ -146,7 +146,7 @@ Each finding names the testbench run (a +test= value) or flow run that will cove
      - serious
      - Each side publishes three copies, each loaded from its own staged register (the first from the staged register that the storage enables already use) and synchronized by its own synchronizer under its own reset copy. The three are voted after the synchronizers. A disagreement of the synchronized copies in two successive cycles is counted with the pointer voter mismatches, so the one-cycle spread of copies that resolve a changing bit apart is not counted.
      - make test-fifo (tests/async_fifo_tb.sv): three FIFOs with the ingest, L1A-queue and uplink parameters at the real clock periods, 132 trials each, with single upsets in every staged, published and synchronizer register of each copy, reset-copy glitches, one-sided resets with the other side's clear on time or a cycle late, and held upsets that must raise the mismatch outputs
-     - passes on three seeds, and fails on a twin that takes the write pointer from one copy (make test-fifo-damaged). On the single-register FIFO 30 to 35 trials of 132 failed for each FIFO. Not covered: two upsets at once, upsets during a freeze or a reset, upsets in the triplicated pointer registers, metastability and a real one-cycle spread of the copies, other clock ratios, and the spacing of the published copies in the layout (only the pointer copies are held 10 um apart). The bench instantiates the FIFO alone, so it adds nothing to the sign-off's coverage and mutant checks.
+     - passes on three seeds, and fails on a twin that takes the write pointer from one copy (make test-fifo-damaged). On the single-register FIFO 30 to 35 trials of 132 failed for each FIFO. In the layout the published copies, their staged registers and their synchronizer stages stand at least 10 um apart (416 groups, nearest 10.1 um on r17's final database). Up to run r14 synthesis folded the first copy's staged register (wr_staged, rd_staged) into the third copy's in every FIFO, 104 bits, so that one flip-flop fed two published copies; the RTL bench cannot see this. flow/synth.tcl now keeps those registers and stops on an incomplete group. Not covered: two upsets at once, upsets during a freeze or a reset, upsets in the triplicated pointer registers, metastability and a real one-cycle spread of the copies, other clock ratios, and upsets on the synthesized netlist. The bench instantiates the FIFO alone, so it adds nothing to the sign-off's coverage and mutant checks.
 
 Weaknesses found during implementation
 --------------------------------------
@@ -173,3 +173,19 @@ These were found by reasoning, unit benches or the mutant runs after the review,
      - Sign-off times capture mode separately.
    * - The kit characterizes the SRAMs' fast corner at -55 C, the cells at -40 C.
      - Stated in the integration notes.
+   * - Synthesis folded the staged register of each FIFO's first published pointer copy into the third copy's (104 bits), since only the other two carry keep in the RTL.
+     - Found when the triplicated groups were first listed from the netlist. flow/synth.tcl keeps wr_staged and rd_staged and stops on an incomplete group; the RTL is unchanged.
+   * - The separation rounds of the ECO and the last fixes measured again only the groups that they had pushed. In ECO round 1 of run r16 a resized tmr_reg copy that was not pushed was legalized 8.18 um from a sibling; round 2 pushed it apart.
+     - Every group is measured after each legalizing since commit 67941ce (run r17).
+   * - An SRAM output over its capacitance limit was left alone by the electrical step of the ECO and the last fixes, which only upsize standard cells. Run r16 failed sign-off on bank 5 B_DOUT[8] (66.49 fF against 64 fF at slow), whose capture register stood 190 um from the pin.
+     - Such a net gets a buffer 30 um from the pin since commit 34702aa (run r17). The capture registers are not held beside their bank's pins by placement.
+   * - The ECO stage renames a cell that shares its name with a net. The spare clusters' tie nets carried their tie cells' names, so every spare tie was renamed in run r16 and the floorplan check found no ties.
+     - The tie nets are named spare_<cluster>_low_a to _c since commit 34702aa.
+   * - The scan shift check counted the spare flip-flops, which are off the chains by design, and failed on run r16's final netlist.
+     - It leaves out spare_<cluster>_flop_a and _b and reports how many; the floorplan check verifies their ties.
+   * - The below-bounds twin of the utilization check removed buffers without regard to dont_touch and stopped on a spare buffer (ODB-0362), in make signoff of run r16 and in CI (and in r17, which ran before the fix).
+     - It passes over dont_touch buffers since commit d4d1e11; on the final databases of r16 and r17 both twins then fail, as they must.
+   * - The damaged floorplan copy found the published pointer copy to move by a name pattern that also matched a tie cell named after that flop, so in CI's placement it moved the tie and the pointer item did not fail.
+     - Caught because make check-floorplan-damaged requires each damaged item to fail on its own; the copies are now taken from the flip-flops only.
+   * - No metal-only change has been made with the spare cells. Their check covers contents, ties, placement, dont_touch and clocks, not an ECO that uses them. A spare flip-flop is on the tree of the domain of the nearest flip-flop, so a patch in another domain must reconnect its clock.
+     - Open; the method is described in *Tumen-DC design*, section Spare cells.

@@ -3,7 +3,7 @@ Tumen-DC integration
 
 Tumen-DC is handed to chip integration as the hard block ``tumen_dc``, placed and routed flat with its nine SRAM macros inside. It connects to the chip through signal pins on its four edges and supply pins on TopMetal2, and it is timed in functional, scan shift and at-speed capture modes. Its ports, packets and registers are specified in *Tumen-DC interface*, and its design, clocking and floorplan in *Tumen-DC design*.
 
-The targets below are the specification's. Measured values come from the routed block of run r14 (see ``runs/``), whose views ``make views`` writes.
+The targets below are the specification's. Measured values come from the routed block of run r17 (see ``runs/``), whose views ``make views`` writes.
 
 Views
 -----
@@ -166,7 +166,7 @@ The insertion delay of each clock is measured from the clock pin of the block to
      -
      -
 
-Measured on the routed block with extracted parasitics (run r14, ``checks/clocks.tcl``). In shift mode clk_link and clk_core reach only the controllers' six registers each, since the muxes give every other register scan_clk. In capture mode scan_clk reaches the clk_cfg registers.
+Measured on the routed block with extracted parasitics (run r17, ``checks/clocks.tcl``). In shift mode clk_link and clk_core reach only the controllers' six registers each, since the muxes give every other register scan_clk. In capture mode scan_clk reaches the clk_cfg registers.
 
 .. list-table::
    :header-rows: 1
@@ -181,67 +181,68 @@ Measured on the routed block with extracted parasitics (run r14, ``checks/clocks
      - Fast: min / mean / max, skew
    * - clk_link
      - func
-     - 4058
-     - 2.245 / 2.335 / 2.530
-     - 0.285
-     - 1.428 / 1.504 / 1.639, 0.210
-     - 0.959 / 1.032 / 1.145, 0.186
+     - 4148
+     - 2.248 / 2.328 / 2.590
+     - 0.341
+     - 1.444 / 1.497 / 1.683, 0.239
+     - 0.986 / 1.025 / 1.163, 0.177
    * - clk_core
      - func
-     - 7119
-     - 2.101 / 2.241 / 2.459
-     - 0.358
-     - 1.338 / 1.431 / 1.594, 0.256
-     - 0.911 / 0.974 / 1.089, 0.178
+     - 7255
+     - 2.069 / 2.168 / 2.504
+     - 0.435
+     - 1.324 / 1.389 / 1.627, 0.302
+     - 0.896 / 0.947 / 1.122, 0.226
    * - clk_cfg
      - func
-     - 237
-     - 1.937 / 1.974 / 1.996
-     - 0.058
-     - 1.239 / 1.268 / 1.287, 0.048
-     - 0.845 / 0.869 / 0.885, 0.040
+     - 241
+     - 2.049 / 2.098 / 2.126
+     - 0.077
+     - 1.340 / 1.367 / 1.388, 0.048
+     - 0.928 / 0.948 / 0.964, 0.035
    * - clk_link
      - shift
      - 6
-     - 2.314 / 2.315 / 2.315
+     - 2.312 / 2.312 / 2.312
      - 0.000
-     - 1.458 / 1.458 / 1.458, 0.000
-     - 0.994 / 0.995 / 0.995, 0.000
+     - 1.457 / 1.457 / 1.457, 0.000
+     - 0.994 / 0.994 / 0.994, 0.000
    * - clk_core
      - shift
      - 6
-     - 2.298 / 2.298 / 2.298
+     - 2.193 / 2.194 / 2.194
      - 0.001
-     - 1.444 / 1.444 / 1.445, 0.001
-     - 0.983 / 0.983 / 0.984, 0.001
+     - 1.383 / 1.383 / 1.383, 0.001
+     - 0.945 / 0.945 / 0.945, 0.001
    * - scan_clk
      - shift
-     - 11402
-     - 1.944 / 2.083 / 2.309
-     - 0.365
-     - 1.240 / 1.333 / 1.496, 0.257
-     - 0.848 / 0.915 / 1.036, 0.188
+     - 11632
+     - 1.918 / 2.030 / 2.353
+     - 0.435
+     - 1.225 / 1.302 / 1.528, 0.302
+     - 0.834 / 0.895 / 1.060, 0.226
    * - clk_link
      - capture
-     - 4058
-     - 2.245 / 2.335 / 2.530
-     - 0.285
-     - 1.428 / 1.504 / 1.639, 0.210
-     - 0.959 / 1.032 / 1.145, 0.186
+     - 4148
+     - 2.248 / 2.328 / 2.590
+     - 0.341
+     - 1.444 / 1.497 / 1.683, 0.239
+     - 0.986 / 1.025 / 1.163, 0.177
    * - clk_core
      - capture
-     - 7119
-     - 2.101 / 2.241 / 2.459
-     - 0.358
-     - 1.338 / 1.431 / 1.594, 0.256
-     - 0.911 / 0.974 / 1.089, 0.178
+     - 7255
+     - 2.069 / 2.168 / 2.504
+     - 0.435
+     - 1.324 / 1.389 / 1.627, 0.302
+     - 0.896 / 0.947 / 1.122, 0.226
    * - scan_clk
      - capture
-     - 237
-     - 1.944 / 1.981 / 2.002
-     - 0.058
-     - 1.240 / 1.269 / 1.287, 0.048
-     - 0.848 / 0.872 / 0.888, 0.040
+     - 241
+     - 2.056 / 2.105 / 2.134
+     - 0.077
+     - 1.341 / 1.369 / 1.389, 0.048
+     - 0.932 / 0.951 / 0.967, 0.035
+
 
 clk_link comes from the root that also clocks the receiver and serializer macros. The insertion window of the block stands for the internal clock delay of those macros, so the chip tree must bring the root to the clk_link pin of the block with the same delay as to the clock pins of the macros. The gates and muxes of the clock controllers sit inside the block at its clock roots and are part of the insertion delay. clk_core, clk_cfg and scan_clk are asynchronous to clk_link and to each other.
 
@@ -272,7 +273,7 @@ Power
 
 The supply pins VDD and VSS are on TopMetal2, on horizontal straps across the block. The chip grid connects to them on TopMetal2. The SRAM array supply is joined to VDD inside the block.
 
-The block takes a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal2 pins held at the ideal supply, with the activity of the sustained workload. Run r14 read 0.20% (2.45 mV on each rail) at 115.2 mW at the typical corner. The drop of the chip grid up to these pins adds to this share and must be budgeted at chip level.
+The block takes a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal2 pins held at the ideal supply, with the activity of the sustained workload. Run r17 read 0.33% (3.96 mV on each rail) at 118.0 mW at the typical corner. The drop of the chip grid up to these pins adds to this share and must be budgeted at chip level.
 
 Reset and test sequencing
 -------------------------
@@ -344,27 +345,27 @@ test_mode selects scan_clk at the clock muxes of clk_link, clk_core and clk_cfg,
      - 237
    * - 1 to 6
      - clk_core
-     - 1,014
-     - 6,084
+     - 1,022
+     - 6,132
    * - 7
      - clk_core
-     - 1,012
-     - 1,012
+     - 1,016
+     - 1,016
    * - 8 to 11
      - clk_link
-     - 1,013
-     - 4,052
+     - 1,026
+     - 4,104
    * - all
      -
      -
-     - 11,385
+     - 11,489
 
-Chain i runs from scan_in[i] to scan_out[i]. A shift of the longest chain takes 1,014 scan_clk cycles, 40.6 us at 25 MHz. The chains are stitched after placement (``flow/chains.tcl``), and their order is in the build's ``reports/chains.txt``, not in a committed file.
+Chain i runs from scan_in[i] to scan_out[i] (run r17). A shift of the longest chain takes 1,026 scan_clk cycles, 41.0 us at 25 MHz. The 126 spare flip-flops are off the chains. The chains are stitched after placement (``flow/chains.tcl``), and their order is in the build's ``reports/chains.txt``, not in a committed file.
 
 Spare cells
 ~~~~~~~~~~~
 
-The block carries 63 clusters of spare cells (run r16), each with two inverters, a NAND2, a NOR2, an a21o, a mux2, a buf_2, two scan flip-flops with reset and three tie-low cells, on a grid of 223.1 um over the standard-cell area: 13,488 um2 in all. Their inputs are tied low and their outputs are open. The flip-flops are held in reset and are on the clock tree of their region's domain (42 clusters on clk_core, 19 on clk_link, 2 on clk_cfg), off the scan chains. A logic change to the block can use them with new metal only, as described in *Tumen-DC design*, section Spare cells. They are named ``spare_<cluster>_<role>`` in the netlist.
+The block carries 63 clusters of spare cells (runs r16 and r17), each with two inverters, a NAND2, a NOR2, an a21o, a mux2, a buf_2, two scan flip-flops with reset and three tie-low cells, on a grid of 223.1 um over the standard-cell area: 13,488 um2 in all. Their inputs are tied low and their outputs are open. The flip-flops are held in reset and are on the clock tree of their region's domain (42 clusters on clk_core, 19 on clk_link, 2 on clk_cfg), off the scan chains. A logic change to the block can use them with new metal only, as described in *Tumen-DC design*, section Spare cells. They are named ``spare_<cluster>_<role>`` in the netlist.
 
 Not run or estimated
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. ``signoff.csv`` holds the figures of r14 as ``signoff run --record`` wrote them, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` (with ``QT_QPA_PLATFORM=offscreen``) draws the final database of r14, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
+One row per run that reached a stage. ``signoff.csv`` holds the figures of r17 as ``signoff run --record`` wrote them, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` (with ``QT_QPA_PLATFORM=offscreen``) draws the final database of r17, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +141,30 @@ One row per run that reached a stage. ``signoff.csv`` holds the figures of r14 a
      - 0 router markers, DRC clean (main rules), LVS clean
      - 1.237
      - r14_clk_link_centred.rst
+   * - r15
+     - working folder, the flow of 54d4dc7 (every triplicated group held apart, spare clusters) to the clock tree on the outline of 2,501.76 x 1,942.92 um; a first trial on 2,498.88 x 1,939.14 um reached detailed placement (2.439 mm2 of cells and macros, which set the outline), and the spare stage first stopped on the new outline (grid bisection, 51 clusters for 59)
+     - +0.002
+     - 0
+     - +0.032
+     - not run
+     - not run
+     - 1.250 (after the tree)
+     - r17_release_1_0.rst
+   * - r16
+     - clean checkout of 54d4dc7 to GDS, sign-off and own checks, in one invocation; SIGNOFF FAIL on one SRAM pin's capacitance, own checks failing on the spare cells (floorplan, scan shift) and on the utilization twin
+     - +0.074
+     - 0
+     - +0.032
+     - 0
+     - 0 router markers, DRC clean (main rules), LVS clean
+     - 1.263
+     - r17_release_1_0.rst
+   * - r17
+     - clean checkout of 3418a32 (the fixes of r16) to GDS, sign-off and own checks, in one invocation; SIGNOFF PASS, every own check passing but the utilization twin, whose script stopped on a spare buffer
+     - +0.066
+     - 0
+     - +0.012
+     - 0
+     - 0 router markers, DRC clean (main rules), LVS clean
+     - 1.264
+     - r17_release_1_0.rst
