@@ -21,10 +21,12 @@ OPENROAD_COMMON := flow/load.tcl flow/rc.tcl constraints/common.sdc constraints/
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a hash of the
 # inputs and is rewritten only when the hash differs, so make compares stamps, not files.
+# The new hash goes to a file named by the shell's process, since CI's lanes run make
+# side by side on the same stages.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ cat $(1) | sha256sum; echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { cat $(1) | sha256sum; echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 define run_openroad
@@ -232,15 +234,38 @@ test-descriptors:
 	@grep -q "^BENCH PASS" build/tests/desc_queue.log && ! grep -q "BENCH FAIL" build/tests/desc_queue.log
 
 # Every step runs, and the last line counts them, so a failure shows beside what passed.
+# The steps run in three lanes side by side: the RTL steps; after the flow to the stitched
+# chains, the placement checks; and beside them early sign-off and the simulations. Each
+# step's output is printed whole when it ends, and a step runs its own parts one at a
+# time. A step without a result counts as failed.
 CI_STEPS := function descriptors fifo flow early floorplan damaged simulation simulation-damaged
+CI_DIR := build/ci/steps
 ci:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j 3 $(CI_STEPS:%=ci-run-%) || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== ci step $$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== ci step $$step failed"; fi; \
+	  if [ "$$(cat $(CI_DIR)/$$step.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== ci step $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+.PHONY: $(CI_STEPS:%=ci-run-%)
+$(CI_STEPS:%=ci-run-%): ci-run-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 ci-$* > $(CI_DIR)/$*.log 2>&1; then result=passed; else result=failed; fi; \
+	echo "== ci step $* ($$(( $$(date +%s) - start )) s)"; cat $(CI_DIR)/$*.log; \
+	[ $$result = passed ] || echo "== ci step $* failed"; \
+	echo $$result > $(CI_DIR)/$*.result
+
+# lane order
+ci-run-descriptors: | ci-run-function
+ci-run-fifo: | ci-run-descriptors
+ci-run-early ci-run-floorplan: | ci-run-flow
+ci-run-damaged: | ci-run-floorplan
+ci-run-simulation: | ci-run-early
+ci-run-simulation-damaged: | ci-run-simulation
 
 .PHONY: $(CI_STEPS:%=ci-%)
 ci-function:
