@@ -300,7 +300,9 @@ check "copy resets" [expr {$checked > 0 && $wrong == 0}] "$checked triplicated f
 
 # Spare clusters, found by name (spare_<cluster>_<role>): each complete, placed, its gates
 # and ties dont_touch, its flip-flops free for the tree builder and clocked, and every
-# other input held low by a tie cell of its own cluster.
+# other input held low by a tie cell of its own cluster. A spare whose output drives a net
+# has been taken by a metal-only change (flow/spare_eco.tcl); its inputs are then the
+# patch's, and it is counted as in use.
 set spare_roles {inv_a sg13g2_inv_1 inv_b sg13g2_inv_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1
   andor sg13g2_a21o_1 mux sg13g2_mux2_1 buf sg13g2_buf_2 flop_a sg13g2_sdfrbpq_1 flop_b sg13g2_sdfrbpq_1
   tie_a sg13g2_tielo tie_b sg13g2_tielo tie_c sg13g2_tielo}
@@ -314,6 +316,7 @@ set faulty 0
 set example ""
 set spare_area 0.0
 set spare_flops 0
+set spare_used 0
 dict for {index members} $clusters {
   set faults {}
   dict for {role master} $spare_roles {
@@ -347,6 +350,16 @@ dict for {index members} $clusters {
     } elseif {![$inst isDoNotTouch]} {
       lappend faults "$role not dont_touch"
     }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+    if {$used} {
+      incr spare_used
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
         continue
@@ -371,8 +384,8 @@ dict for {index members} $clusters {
   }
 }
 check "spare clusters" [expr {[dict size $clusters] > 0 && $faulty == 0}] \
-  [format "%d clusters, %d faulty, %.0f um2, %.2f%% of the other standard cells %s" [dict size $clusters] $faulty \
-    $spare_area [expr {100.0 * $spare_area / max(1.0, $cell_area - $spare_area)}] $example]
+  [format "%d clusters, %d faulty, %d spares in use, %.0f um2, %.2f%% of the other standard cells %s" [dict size $clusters] $faulty \
+    $spare_used $spare_area [expr {100.0 * $spare_area / max(1.0, $cell_area - $spare_area)}] $example]
 
 # scan: every flip-flop outside the clock controllers is a scan flip-flop
 set flops 0

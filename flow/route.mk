@@ -177,3 +177,32 @@ signoff: $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.gds $(FLOW_DIR)/synth/t
 	  tail -1 $(LOGS)/signoff_$$check.log; \
 	done; \
 	exit $$status
+
+# Metal-only ECO through the spare cells (flow/spare_eco.tcl) on the final database, its
+# GDS, and a sign-off run on the result. Not part of make signoff: the patch in
+# SPARE_ECO_PATCH is a trial that keeps the function, so that sign-off's equivalence
+# check compares the patched layout with the synthesized netlist.
+SPARE_ECO_DIR ?= build/spare_eco
+SPARE_ECO_PATCH ?= tests/cases/spare_eco_patch.tcl
+.PHONY: spare-eco spare-eco-signoff
+spare-eco: $(SPARE_ECO_DIR)/final/tumen_dc.gds
+
+$(STAMPS)/spare_eco: $(FINAL_DIR)/tumen_dc.odb FORCE
+	$(call stamp,flow/spare_eco.tcl $(SPARE_ECO_PATCH) $(OPENROAD_COMMON) $<)
+$(SPARE_ECO_DIR)/final/tumen_dc.odb $(SPARE_ECO_DIR)/final/tumen_dc.def &: $(STAMPS)/spare_eco
+	@mkdir -p $(SPARE_ECO_DIR)/final
+	@echo "spare_eco: openroad flow/spare_eco.tcl, log $(SPARE_ECO_DIR)/spare_eco.log"
+	@ECO_DIR=$(SPARE_ECO_DIR) PATCH=$(SPARE_ECO_PATCH) openroad -no_init -no_splash -exit flow/spare_eco.tcl \
+	  > $(SPARE_ECO_DIR)/spare_eco.log 2>&1 || { tail -20 $(SPARE_ECO_DIR)/spare_eco.log; exit 1; }
+	@cat $(SPARE_ECO_DIR)/eco.txt
+
+$(SPARE_ECO_DIR)/final/tumen_dc.gds: $(SPARE_ECO_DIR)/final/tumen_dc.def
+	@echo "spare_eco gds: klayout flow/gds.py, log $(SPARE_ECO_DIR)/gds.log"
+	@klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd in_def=$< -rd top=tumen_dc -rd out=$@ \
+	  > $(SPARE_ECO_DIR)/gds.log 2>&1 || { tail -20 $(SPARE_ECO_DIR)/gds.log; exit 1; }
+
+spare-eco-signoff: $(SPARE_ECO_DIR)/final/tumen_dc.gds $(FLOW_DIR)/synth/tumen_dc.v
+	@mkdir -p $(SPARE_ECO_DIR)/synth
+	cp $(FLOW_DIR)/synth/tumen_dc.v $(SPARE_ECO_DIR)/synth/tumen_dc.v
+	signoff run signoff/tumen_dc.toml -D flow=$(SPARE_ECO_DIR) --out build/signoff_spare_eco -j $(THREADS)
