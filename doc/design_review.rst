@@ -187,5 +187,7 @@ These were found by reasoning, unit benches or the mutant runs after the review,
      - It passes over dont_touch buffers since commit d4d1e11; on the final databases of r16 and r17 both twins then fail, as they must.
    * - The damaged floorplan copy found the published pointer copy to move by a name pattern that also matched a tie cell named after that flop, so in CI's placement it moved the tie and the pointer item did not fail.
      - Caught because make check-floorplan-damaged requires each damaged item to fail on its own; the copies are now taken from the flip-flops only.
-   * - No metal-only change has been made with the spare cells. Their check covers contents, ties, placement, dont_touch and clocks, not an ECO that uses them. A spare flip-flop is on the tree of the domain of the nearest flip-flop, so a patch in another domain must reconnect its clock.
-     - Open; the method is described in *Tumen-DC design*, section Spare cells.
+   * - No metal-only change had been made with the spare cells. Their check covers contents, ties, placement, dont_touch and clocks, not an ECO that uses them. A spare flip-flop is on the tree of the domain of the nearest flip-flop, so a patch in another domain must reconnect its clock.
+     - flow/spare_eco.tcl (make spare-eco) wires a patch through free spares and stops if any cell is added, removed, moved or resized. Run r19 patched r17's final database with a function-keeping trial (two output ports and one register output, five spares, ten nets rerouted) and gave SIGNOFF PASS, equivalence and structure included; its first two trials failed sign-off on faults of the stage (a chain of two spares of one kind, and a NAND put after a port's buffer), both fixed. Still open: a patch with a spare flip-flop, and one that changes the function.
+   * - The floorplan check counts a spare whose output drives a net as in use and leaves its inputs unchecked, so a spare wired wrongly by hand would pass it.
+     - Open. Sign-off's structure and equivalence checks judge the patched design (run r19).
