@@ -74,7 +74,7 @@ Each finding names the testbench run (a +test= value) or flow run that will cove
      - moderate
      - The copies of one bit are placed at least 10 um apart.
      - placement check
-     - passes on the final database of r17 for every triplicated group, of four kinds found by name: 619 tmr_reg register bits (nearest 10.1 um), 10 reset synchronizer stages (10.3 um), 2 FIFO halt flags (10.3 um) and 416 published FIFO pointer bits with their staged registers and synchronizer stages (10.1 um). Synthesis lists the groups and stops on an incomplete one; placement, both ECO rounds and the last fixes push apart and lock them, and the shift-mode hold stage keeps them locked. checks/floorplan.tcl counts each kind on its own and fails on an incomplete group or a pair under 10 um: it failed r14's database (reset synchronizers 3.8 um, halt flags 3.9 um, published pointers 255 pairs under 10 um and 104 incomplete groups) and fails a damaged copy with one reset synchronizer copy and one published pointer copy on a sibling (make check-floorplan-damaged).
+     - passes on the final database of r18 (release 1.0; r17 read the same) for every triplicated group, of four kinds found by name: 619 tmr_reg register bits (nearest 10.1 um), 10 reset synchronizer stages (10.3 um), 2 FIFO halt flags (10.3 um) and 416 published FIFO pointer bits with their staged registers and synchronizer stages (10.1 um). Synthesis lists the groups and stops on an incomplete one; placement, both ECO rounds and the last fixes push apart and lock them, and the shift-mode hold stage keeps them locked. checks/floorplan.tcl counts each kind on its own and fails on an incomplete group or a pair under 10 um: it failed r14's database (reset synchronizers 3.8 um, halt flags 3.9 um, published pointers 255 pairs under 10 um and 104 incomplete groups) and fails a damaged copy with one reset synchronizer copy and one published pointer copy on a sibling (make check-floorplan-damaged).
    * - R11
      - The clk_link window of 2.1 to 2.7 ns holds at one corner only. Delays scale by about 0.72 to typical and 0.52 to fast, so a tree of 2.4 ns at slow reads about 1.25 ns at fast.
      - moderate
@@ -146,7 +146,7 @@ Each finding names the testbench run (a +test= value) or flow run that will cove
      - serious
      - Each side publishes three copies, each loaded from its own staged register (the first from the staged register that the storage enables already use) and synchronized by its own synchronizer under its own reset copy. The three are voted after the synchronizers. A disagreement of the synchronized copies in two successive cycles is counted with the pointer voter mismatches, so the one-cycle spread of copies that resolve a changing bit apart is not counted.
      - make test-fifo (tests/async_fifo_tb.sv): three FIFOs with the ingest, L1A-queue and uplink parameters at the real clock periods, 132 trials each, with single upsets in every staged, published and synchronizer register of each copy, reset-copy glitches, one-sided resets with the other side's clear on time or a cycle late, and held upsets that must raise the mismatch outputs
-     - passes on three seeds, and fails on a twin that takes the write pointer from one copy (make test-fifo-damaged). On the single-register FIFO 30 to 35 trials of 132 failed for each FIFO. In the layout the published copies, their staged registers and their synchronizer stages stand at least 10 um apart (416 groups, nearest 10.1 um on r17's final database). Up to run r14 synthesis folded the first copy's staged register (wr_staged, rd_staged) into the third copy's in every FIFO, 104 bits, so that one flip-flop fed two published copies; the RTL bench cannot see this. flow/synth.tcl now keeps those registers and stops on an incomplete group. Not covered: two upsets at once, upsets during a freeze or a reset, upsets in the triplicated pointer registers, metastability and a real one-cycle spread of the copies, other clock ratios, and upsets on the synthesized netlist. The bench instantiates the FIFO alone, so it adds nothing to the sign-off's coverage and mutant checks.
+     - passes on three seeds, and fails on a twin that takes the write pointer from one copy (make test-fifo-damaged). On the single-register FIFO 30 to 35 trials of 132 failed for each FIFO. In the layout the published copies, their staged registers and their synchronizer stages stand at least 10 um apart (416 groups, nearest 10.1 um on the final database of r18, release 1.0, as on r17's). Up to run r14 synthesis folded the first copy's staged register (wr_staged, rd_staged) into the third copy's in every FIFO, 104 bits, so that one flip-flop fed two published copies; the RTL bench cannot see this. flow/synth.tcl now keeps those registers and stops on an incomplete group. Not covered: two upsets at once, upsets during a freeze or a reset, upsets in the triplicated pointer registers, metastability and a real one-cycle spread of the copies, other clock ratios, and upsets on the synthesized netlist. The bench instantiates the FIFO alone, so it adds nothing to the sign-off's coverage and mutant checks.
 
 Weaknesses found during implementation
 --------------------------------------
@@ -167,6 +167,8 @@ These were found by reasoning, unit benches or the mutant runs after the review,
      - The capture run resets the link and core domains in capture mode, where no clock runs until the trigger, and reads LINK_VOTER and CORE_VOTER after two pulses, so a copy that missed its reset is counted. This catches the mutant that removes the reset of one copy. The counters' increment lines stay uncovered, since a correct design never disagrees.
    * - Mutants in the FIFO pointer-freeze logic survived a mutant run.
      - A write pointer published too long after a link reset is caught by reset_link, which resets the link domain a few words into a packet. Two survivors remain, each unobservable at the ports: the rd_halted term of the uplink FIFO's read stop matters only when one reset synchronizer copy is upset, and a read-side hold that lasts the whole reset only delays the packer by up to three core cycles after a link reset, which the specification leaves free. Applied by hand to the FIFO unit bench, the second is caught (the writer is refused as full with no word pending after a reset at read position 7 or 8), and the first is not, since it only adds a stall of one or two cycles after a reset-copy glitch.
+   * - Mutant 9 of sign-off's mutant draw (runs r17 and r18) survives the bench: the select of the link clock controller's output mux held at 0 (rtl/clock_mux.sv, u_occ_link.u_mux), so that clk_link never takes scan_clk in shift. No run of the bench shows it at the ports.
+     - Applied by hand to the synthesized netlist of r18 (pin S of u_occ_link.u_mux.u_cell tied to 0), the controller-pulse check (make check-occ) fails: "shift: pulse counts differ from scan_clk" and the same after capture, 2 errors. That check runs on the netlist outside the mutant draw, so the mutant stays a survivor in sign-off's count (29 of 30). Mutant 95 of the same draw (stage_b of uplink 2's rd_running synchronizer inverted) is the read-side hold that lasts the whole reset, in the row above.
    * - A link that stops inside a packet holds the event builder until its next header; there is no time-out inside a packet.
      - As specified.
    * - Capture mode gets no hold repair of its own, because adding modes in one OpenROAD session crashed while it set layer RC. Its constraints differ from functional mode only at the register and scan ports.
@@ -184,7 +186,7 @@ These were found by reasoning, unit benches or the mutant runs after the review,
    * - The scan shift check counted the spare flip-flops, which are off the chains by design, and failed on run r16's final netlist.
      - It leaves out spare_<cluster>_flop_a and _b and reports how many; the floorplan check verifies their ties.
    * - The below-bounds twin of the utilization check removed buffers without regard to dont_touch and stopped on a spare buffer (ODB-0362), in make signoff of run r16 and in CI (and in r17, which ran before the fix).
-     - It passes over dont_touch buffers since commit d4d1e11; on the final databases of r16 and r17 both twins then fail, as they must.
+     - It passes over dont_touch buffers since commit d4d1e11; on the final databases of r16 and r17 both twins then fail, as they must, and in make signoff of run r18 they failed as they must in the same invocation.
    * - The damaged floorplan copy found the published pointer copy to move by a name pattern that also matched a tie cell named after that flop, so in CI's placement it moved the tie and the pointer item did not fail.
      - Caught because make check-floorplan-damaged requires each damaged item to fail on its own; the copies are now taken from the flip-flops only.
    * - No metal-only change had been made with the spare cells. Their check covers contents, ties, placement, dont_touch and clocks, not an ECO that uses them. A spare flip-flop is on the tree of the domain of the nearest flip-flop, so a patch in another domain must reconnect its clock.

@@ -3,7 +3,7 @@ Tumen-DC integration
 
 Tumen-DC is handed to chip integration as the hard block ``tumen_dc``, placed and routed flat with its nine SRAM macros inside. It connects to the chip through signal pins on its four edges and supply pins on TopMetal2, and it is timed in functional, scan shift and at-speed capture modes. Its ports, packets and registers are specified in *Tumen-DC interface*, and its design, clocking and floorplan in *Tumen-DC design*.
 
-The targets below are the specification's. Measured values come from the routed block of run r17 (see ``runs/``), whose views ``make views`` writes.
+The targets below are the specification's. Measured values come from the routed block of run r18, release 1.0 (see ``runs/``), whose views ``make views`` writes; its database is byte for byte that of the release candidate r17.
 
 Views
 -----
@@ -166,7 +166,7 @@ The insertion delay of each clock is measured from the clock pin of the block to
      -
      -
 
-Measured on the routed block with extracted parasitics (run r17, ``checks/clocks.tcl``). In shift mode clk_link and clk_core reach only the controllers' six registers each, since the muxes give every other register scan_clk. In capture mode scan_clk reaches the clk_cfg registers.
+Measured on the routed block with extracted parasitics (run r18, ``checks/clocks.tcl``; r17 read the same). In shift mode clk_link and clk_core reach only the controllers' six registers each, since the muxes give every other register scan_clk. In capture mode scan_clk reaches the clk_cfg registers.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +273,7 @@ Power
 
 The supply pins VDD and VSS are on TopMetal2, on horizontal straps across the block. The chip grid connects to them on TopMetal2. The SRAM array supply is joined to VDD inside the block.
 
-The block takes a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal2 pins held at the ideal supply, with the activity of the sustained workload. Run r17 read 0.33% (3.96 mV on each rail) at 118.0 mW at the typical corner. The drop of the chip grid up to these pins adds to this share and must be budgeted at chip level.
+The block takes a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal2 pins held at the ideal supply, with the activity of the sustained workload. Run r18 read 0.33% (3.96 mV) on VDD and 0.22% (2.59 mV) on VSS at 118.0 mW at the typical corner. The drop of the chip grid up to these pins adds to this share and must be budgeted at chip level.
 
 Reset and test sequencing
 -------------------------
@@ -360,12 +360,12 @@ test_mode selects scan_clk at the clock muxes of clk_link, clk_core and clk_cfg,
      -
      - 11,489
 
-Chain i runs from scan_in[i] to scan_out[i] (run r17). A shift of the longest chain takes 1,026 scan_clk cycles, 41.0 us at 25 MHz. The 126 spare flip-flops are off the chains. The chains are stitched after placement (``flow/chains.tcl``), and their order is in the build's ``reports/chains.txt``, not in a committed file.
+Chain i runs from scan_in[i] to scan_out[i] (run r18). A shift of the longest chain takes 1,026 scan_clk cycles, 41.0 us at 25 MHz. The 126 spare flip-flops are off the chains. The chains are stitched after placement (``flow/chains.tcl``), and their order is in the build's ``reports/chains.txt``, not in a committed file.
 
 Spare cells
 ~~~~~~~~~~~
 
-The block carries 63 clusters of spare cells (runs r16 and r17), each with two inverters, a NAND2, a NOR2, an a21o, a mux2, a buf_2, two scan flip-flops with reset and three tie-low cells, on a grid of 223.1 um over the standard-cell area: 13,488 um2 in all. Their inputs are tied low and their outputs are open. The flip-flops are held in reset and are on the clock tree of their region's domain (42 clusters on clk_core, 19 on clk_link, 2 on clk_cfg), off the scan chains. A logic change to the block can use them with new metal only, as described in *Tumen-DC design*, section Spare cells. They are named ``spare_<cluster>_<role>`` in the netlist.
+The block carries 63 clusters of spare cells (runs r16 to r18), each with two inverters, a NAND2, a NOR2, an a21o, a mux2, a buf_2, two scan flip-flops with reset and three tie-low cells, on a grid of 223.1 um over the standard-cell area: 13,488 um2 in all. Their inputs are tied low and their outputs are open. The flip-flops are held in reset and are on the clock tree of their region's domain (42 clusters on clk_core, 19 on clk_link, 2 on clk_cfg), off the scan chains. A logic change to the block can use them with new metal only, as described in *Tumen-DC design*, section Spare cells; ``flow/spare_eco.tcl`` (``make spare-eco``) wires a patch through them, and a trial patch on the routed block signed off (run r19). They are named ``spare_<cluster>_<role>`` in the netlist.
 
 Not run or estimated
 ~~~~~~~~~~~~~~~~~~~~

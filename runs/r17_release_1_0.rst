@@ -243,4 +243,4 @@ Triplicated groups and spares
 
 Detailed placement left every group at 10.11 um or more (registers and published pointers 10.11 um, reset synchronizers and halt flags 10.32 um), both ECO rounds and the last fixes found no group under 10 um before or after legalizing, and the final database reads the nearest figures above. The spare stage placed 63 clusters for 59 wanted, at 1.18% of the 1.140 mm2 of non-tie cells of that stage; on the final database they are 1.08% of the other standard cells.
 
-Other figures of the run: 58,081 placed cells (57,325 without the 756 spare cells), utilization 51.83%, die 4.919 mm2 (goal 4.70 to 4.92), static IR drop 0.33% (3.96 mV on each rail) at 118.0 mW, DRC clean on the kit's main rules and LVS 11 of 11, 488,111 vias and 5.416 m of wire. Not checked in this run: DRC extra rules and density (left out at this size), the SRAMs beyond their abstract.
+Other figures of the run: 58,081 placed cells (57,325 without the 756 spare cells), utilization 51.83%, die 4.919 mm2 (goal 4.70 to 4.92), static IR drop 0.33% (3.96 mV) on VDD and 0.22% (2.59 mV) on VSS at 118.0 mW, DRC clean on the kit's main rules and LVS 11 of 11, 488,111 vias and 5.416 m of wire. Not checked in this run: DRC extra rules and density (left out at this size), the SRAMs beyond their abstract.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. ``signoff.csv`` holds the figures of r17 as ``signoff run --record`` wrote them, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` (with ``QT_QPA_PLATFORM=offscreen``) draws the final database of r17, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
+One row per run that reached a stage. ``signoff.csv`` holds the figures of r18 (release 1.0) as ``signoff run --record`` wrote them, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` (with ``QT_QPA_PLATFORM=offscreen``) draws the final database of r18, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,21 @@ One row per run that reached a stage. ``signoff.csv`` holds the figures of r17 a
      - 0 router markers, DRC clean (main rules), LVS clean
      - 1.264
      - r17_release_1_0.rst
+   * - r18
+     - release 1.0: clean checkout of 189211d to GDS, sign-off and own checks, in one invocation (10,593 s); SIGNOFF PASS and every own check passing, then ``--release`` passing; databases equal to r17's
+     - +0.066
+     - 0
+     - +0.012
+     - 0
+     - 0 router markers, DRC clean (main rules), LVS clean
+     - 1.264
+     - r18_release_1_0.rst
+   * - r19
+     - metal-only ECO through five spare cells on r17's final database (``make spare-eco-signoff``), a trial that keeps the function; SIGNOFF PASS; two earlier trials failed sign-off on faults of the stage
+     - +0.066
+     - 0
+     - +0.011
+     - 0
+     - 0 router markers, DRC clean (main rules), LVS clean
+     - 1.264
+     - r19_metal_only_eco.rst

@@ -6,46 +6,43 @@ Tumen-DC is the event data concentrator core of a calorimeter front-end readout 
 
 ## Status
 
-**Release candidate 1.0 is commit 3418a32, run r17** (`runs/r17_release_1_0.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of that commit with an empty build folder, in one invocation from synthesis to the last own check (9,338 s). **`signoff run` gave SIGNOFF PASS** (28 checks) in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, as at a release, and density is not checked) and LVS clean. Every own check passed on the same database but one: the floorplan check (utilization 51.83%, every triplicated group and spare cluster), insertion delay and skew for each domain, mode and corner, scan shift, four-state, clock-controller pulses and the stand-alone reads of the hand-off SDCs passed, while the utilization twin below the bounds stopped on a spare buffer that its script tried to remove (ODB-0362). With the corrected script (commit d4d1e11) on r17's database both twins fail, as they must (49.83% and 54.83%). `signoff/pending` is empty. `signoff run signoff/tumen_dc.toml --release` on r17's database, from the project's root, also gave SIGNOFF PASS (30 checks, the lock and the record among them, nothing open). The figures below, `runs/signoff.csv`, `runs/images/routed.png` and the clock table of `doc/integration.rst` come from r17.
+**Release 1.0 is commit 189211d, run r18** (`runs/r18_release_1_0.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of that commit with an empty build folder and an empty HOME, in one invocation from synthesis to the last own check (10,593 s). **`signoff run` gave SIGNOFF PASS** (28 checks) in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, as at a release, and density is not checked) and LVS clean. Every own check passed on the same database in the same invocation: the floorplan check (utilization 51.83%, every triplicated group at least 10 um apart, every spare cluster) and its twins below and above the utilization bounds, insertion delay and skew for each domain, mode and corner, scan shift on the final netlist, four-state, clock-controller pulses, and the stand-alone reads of the hand-off SDCs with their failing copy. `signoff/pending` is empty. `signoff run signoff/tumen_dc.toml --release` on r18's database, from the project's root, also gave SIGNOFF PASS (30 checks, the lock and the record among them, nothing open). The figures below, `runs/signoff.csv`, `runs/images/routed.png`, the hand-off views and the clock table of `doc/integration.rst` come from r18. Its databases equal those of the release candidate r17 (commit 3418a32, whose flow inputs are the same) stage by stage, and so do its figures.
 
-Release 1.0 is not yet named: it needs one uninterrupted clean-checkout `make signoff` of a commit that carries the corrected utilization twin (d4d1e11 or later), with every own check passing in that invocation. The commits after d4d1e11 change documents and records only.
-
-The candidate adds to run r14 (commit bccf4a9):
-- every triplicated register held at least 10 um apart, not only the `tmr_reg` copies: synthesis lists 1,047 groups of four kinds (619 `tmr_reg` register bits, 10 reset synchronizer stages, 2 FIFO halt flags, 416 published FIFO pointer bits with their staged registers and synchronizer stages), placement and every ECO stage hold them apart, and `checks/floorplan.tcl` counts each kind on its own (nearest 10.1 um for registers and pointers, 10.3 um for reset synchronizers and halt flags on r17's final database). Synthesis had folded the staged register of each FIFO's first published pointer copy into the third copy's (104 bits), so that one flip-flop fed two published copies; it now keeps them. The check fails on r14's database and on a damaged copy, item by item.
+Release 1.0 adds to run r14 (commit bccf4a9):
+- every triplicated register held at least 10 um apart, not only the `tmr_reg` copies: synthesis lists 1,047 groups of four kinds (619 `tmr_reg` register bits, 10 reset synchronizer stages, 2 FIFO halt flags, 416 published FIFO pointer bits with their staged registers and synchronizer stages), placement and every ECO stage hold them apart, and `checks/floorplan.tcl` counts each kind on its own (nearest 10.1 um for registers and pointers, 10.3 um for reset synchronizers and halt flags). Synthesis had folded the staged register of each FIFO's first published pointer copy into the third copy's (104 bits), so that one flip-flop fed two published copies; it now keeps them. The check fails on r14's database and on a damaged copy, item by item.
 - 63 spare clusters (756 cells, 13,488 um2, about 1% of the standard-cell area) placed after global placement for metal-only changes, derived in `doc/plan.rst`.
 - the outline set again for them: core 2,501.76 x 1,942.92 um, die 4.919 mm2.
 
-The first clean run of these changes, r16 (commit 54d4dc7, 8,087 s), gave SIGNOFF FAIL on one SRAM output's capacitance, and its own checks failed on the spare cells (floorplan, scan shift) and on the utilization twin; r17 carries the fixes of the first three, and d4d1e11 that of the fourth. CI (`make ci`) passed 9 of 9 steps on a clean clone of d4d1e11 in 1,563 s (four threads, beside a full run).
+After the release, with the flow's stages unchanged: `make ci` runs its steps in three lanes side by side (commit 9451c47), and `flow/spare_eco.tcl` makes a metal-only change through the spares (`make spare-eco`, commit 499ca70). Run r19 patched r17's final database with a trial that keeps the function (five spares on two output ports and one register output, no cell added, moved or resized, ten nets rerouted) and gave SIGNOFF PASS (`runs/r19_metal_only_eco.rst`). CI (`make ci`) passed 9 of 9 steps on a clean clone of 3cb4f95 in 1,152 s (four threads, beside the release run's sign-off; 1,077 s on 9451c47).
 
 Open:
-- Release 1.0 itself, as above.
-- No metal-only change has been made with the spare cells; their check covers contents, ties, placement, dont_touch and clocks.
+- A metal-only patch with a spare flip-flop, and one that changes the function, have not been tried.
 - DRC's extra rules and density are not run at this size, and the SRAMs are seen through their abstract only (`doc/integration.rst`, Not run or estimated).
-- The weaknesses listed in `doc/design_review.rst`.
+- The two survivors of sign-off's mutant draw (one in the link clock controller's shift mux, which the controller-pulse check catches by hand on the netlist, and one in a FIFO's read-side hold) and the other weaknesses listed in `doc/design_review.rst`.
 
-Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.6% of lines and 96.4% of branches, 29 of 30 mutants caught over all modules and 19 of 20 in control logic); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; every triplicated group at least 10 um apart; the spare clusters; the own simulations and the hand-off views (all on r17).
+Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.6% of lines and 96.4% of branches, 29 of 30 mutants caught over all modules and 19 of 20 in control logic); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; every triplicated group at least 10 um apart; the spare clusters; the own simulations and the hand-off views (all on r18); a metal-only change through the spares (r19).
 
 The RTL was frozen at commit f1d012b. It has changed once since, for review case N6: each asynchronous FIFO publishes its Gray pointer as three copies, each through its own synchronizer, voted after them (commit 1501602), with `tests/async_fifo_tb.sv` failing on the earlier single register.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, all modes, slow corner | no negative slack | +0.066 ns in func and capture, +1.679 ns in shift | r17 |
-| Hold, slow and fast | no negative slack | +0.012 ns worst (fast, func, shift and capture), met in every mode and corner | r17 |
-| clk_link insertion, func and capture, slow | 2.1 to 2.7 ns | 2.248 to 2.590 ns (mean 2.328), 0.148 ns above the floor and 0.110 ns below the ceiling | r17 |
-| clk_core insertion, slow | at most 2.7 ns | 2.069 to 2.504 ns | r17 |
-| Skew in each domain, slow | at most 0.6 ns | clk_link 0.341, clk_core 0.435, clk_cfg 0.077, scan_clk 0.435 ns | r17 |
-| Utilization | 51.5% to 52% | 51.83% (cells 1.264 mm2, macros 1.256 mm2) | r17 |
-| Aspect | at most 1.3:1 | 1.288:1 (core 2,501.76 x 1,942.92 um) | r17 |
-| Die area (goal of the locked limits) | 4.70 to 4.92 mm2 | 4.919 mm2 (2,512.32 x 1,958.04 um) | r17 |
-| Signal layers | Metal1 to Metal5 | nothing above Metal5 (sign-off routing check) | r17 |
-| Power grid | Metal5, TopMetal1, TopMetal2 | grid check passes, supply pins on TopMetal2 only | r17 |
-| Static IR drop | at most 3% per rail | 0.33% (3.96 mV) at 118.0 mW over the workload's sustained traffic | r17 |
+| Setup, all modes, slow corner | no negative slack | +0.066 ns in func and capture, +1.679 ns in shift | r18 |
+| Hold, slow and fast | no negative slack | +0.012 ns worst (fast, func, shift and capture), met in every mode and corner | r18 |
+| clk_link insertion, func and capture, slow | 2.1 to 2.7 ns | 2.248 to 2.590 ns (mean 2.328), 0.148 ns above the floor and 0.110 ns below the ceiling | r18 |
+| clk_core insertion, slow | at most 2.7 ns | 2.069 to 2.504 ns | r18 |
+| Skew in each domain, slow | at most 0.6 ns | clk_link 0.341, clk_core 0.435, clk_cfg 0.077, scan_clk 0.435 ns | r18 |
+| Utilization | 51.5% to 52% | 51.83% (cells 1.264 mm2, macros 1.256 mm2) | r18 |
+| Aspect | at most 1.3:1 | 1.288:1 (core 2,501.76 x 1,942.92 um) | r18 |
+| Die area (goal of the locked limits) | 4.70 to 4.92 mm2 | 4.919 mm2 (2,512.32 x 1,958.04 um) | r18 |
+| Signal layers | Metal1 to Metal5 | nothing above Metal5 (sign-off routing check) | r18 |
+| Power grid | Metal5, TopMetal1, TopMetal2 | grid check passes, supply pins on TopMetal2 only | r18 |
+| Static IR drop | at most 3% per rail | 0.33% (3.96 mV) at 118.0 mW over the workload's sustained traffic | r18 |
 | Zero-suppression cycles x lanes | at most 240 | 80 x 3 = 240 | bench, workload run |
-| Clock controller pulses | two per trigger, none in shift | two per trigger in clk_link and clk_core, none but scan_clk in shift | r17, make check-occ |
-| Scan shift | twelve chains | 12 chains of 237 to 1,026 flip-flops, 11,489 in all, every bit in order on the final netlist (the 126 spare flip-flops are off the chains) | r17, make check-scan |
-| DRC, LVS | no marker, every pin on its net | DRC clean on the main rules, LVS 11 of 11 | r17 |
-| Triplicated copies | copies of one bit at least 10 um apart | 1,047 groups of four kinds, nearest 10.1 um | r17, checks/floorplan.tcl |
-| Placed cells | about 32,000 (the first estimate); corrected in `doc/plan.rst` | 58,081 with the 756 spare cells, 57,325 without (the specification's locked ceiling is 64,000) | r17 |
+| Clock controller pulses | two per trigger, none in shift | two per trigger in clk_link and clk_core, none but scan_clk in shift | r18, make check-occ |
+| Scan shift | twelve chains | 12 chains of 237 to 1,026 flip-flops, 11,489 in all, every bit in order on the final netlist (the 126 spare flip-flops are off the chains) | r18, make check-scan |
+| DRC, LVS | no marker, every pin on its net | DRC clean on the main rules, LVS 11 of 11 | r18 |
+| Triplicated copies | copies of one bit at least 10 um apart | 1,047 groups of four kinds, nearest 10.1 um | r18, checks/floorplan.tcl |
+| Placed cells | about 32,000 (the first estimate); corrected in `doc/plan.rst` | 58,081 with the 756 spare cells, 57,325 without (the specification's locked ceiling is 64,000) | r18 |
 
 ## Documents
 
@@ -61,7 +58,7 @@ The tools are the ones installed on the project's machines: Yosys (with `read_sl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the descriptor and FIFO upset benches (the FIFO bench also on a twin without the vote, where it must fail), the flow through global placement and stitching with its checks, `signoff run --early` on the stitched database, the spare stage and detailed placement, the floorplan and scan check (also on a damaged copy and on copies below and above the utilization bounds, where it must fail), and the four-state, clock-controller and scan shift simulations (each also on a damaged input) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the descriptor and FIFO upset benches (the FIFO bench also on a twin without the vote, where it must fail), the flow through global placement and stitching with its checks, `signoff run --early` on the stitched database, the spare stage and detailed placement, the floorplan and scan check (also on a damaged copy and on copies below and above the utilization bounds, where it must fail), and the four-state, clock-controller and scan shift simulations (each also on a damaged input); the steps run in three lanes side by side, each step's output printed whole with its time, and the last line counts the steps passed and failed |
 | `make place` | synthesis, floorplan, macros, pins, scan, power grid, placement, chains, spare cells, detailed placement, reports |
 | `make cts clocks` | clock tree with repair, and the insertion and skew report |
 | `make route gds views` | routing, the ECO on the routed database (two rounds, a last-fixes stage and shift-mode hold), fill, GDS and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, a stand-alone SDC for each mode) |
@@ -69,6 +66,7 @@ The tools are the ones installed on the project's machines: Yosys (with `read_sl
 | `make check-scan`, `check-occ`, `check-four-state` | the own simulations alone, and with `-damaged` their failing twins |
 | `make test-fifo`, `test-fifo-damaged` | the FIFO unit bench with single upsets, and its twin that must fail |
 | `make check-handoff`, `check-handoff-damaged` | the hand-off SDCs read alone, and the copy that must fail |
+| `make spare-eco`, `spare-eco-signoff` | a metal-only change through the spare cells on the final database (`flow/spare_eco.tcl`, the patch in `SPARE_ECO_PATCH`, by default the trial in `tests/cases/spare_eco_patch.tcl`), into `build/spare_eco`; then its GDS and `signoff run` on it |
 
 `THREADS` (default 8) pins the thread count of every tool run. `build/` holds every output and is not committed. `FLOW_DIR` selects the build folder of the flow, and `signoff run ... -D flow=FOLDER` judges it.
 
