@@ -102,7 +102,7 @@ Stage times
    * - total (``make signoff``)
      - 10,593
 
-The stages ran 13% longer than r17's (9,338 s): CI at four threads, a metal-only ECO trial and its sign-off at four threads (run r19) ran beside it, so that up to 16 threads shared the 15 cores at times. With the thread counts pinned the results did not change.
+The stages ran 13% longer than r17's (9,338 s): CI at four threads, a metal-only ECO trial and its sign-off at four threads (run r19) ran beside it, so that at times more threads ran than the machine's 15 cores. With the thread counts pinned the results did not change.
 
 Setup and hold through the stages
 ---------------------------------
