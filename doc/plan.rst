@@ -350,7 +350,7 @@ Spacing. The clusters stand on a square grid over the standard-cell area: the co
 
 Finding a spare. The cells are named ``spare_<cluster>_<role>``, with the roles ``inv_a``, ``inv_b``, ``nand``, ``nor``, ``andor``, ``mux``, ``buf``, ``flop_a``, ``flop_b`` and ``tie_a`` to ``tie_c``. A spare is free while its output pin (Y, X or Q) has no net. An ECO script takes every cell whose name matches ``spare_*_<role>`` for the kind it needs, keeps the free ones, and picks the one with the smallest Manhattan distance from its centre to the centroid of the pins that the patch connects. It then disconnects the input pins it uses from the cluster's tie net, connects them and the output to the patch's nets, and routes the touched nets incrementally. A flip-flop's D, RESET_B and Q are taken that way; its clock stays on the tree. checks/floorplan.tcl checks each cluster: complete, placed, gates and ties dont_touch, flip-flops free and clocked, and every other input tied low by a tie of its own cluster; a spare whose output drives a net is counted as in use, and its inputs are the patch's. The spare flip-flops are the only scan flip-flops off the chains.
 
-The metal-only ECO. ``flow/spare_eco.tcl`` does the above for gates on the final database (``make spare-eco``, with the patch in ``SPARE_ECO_PATCH``). A patch is a list of ``splice`` commands, each naming the output pin (or, with ``splice_port``, the output port) whose net is patched and the spare kinds to put in series after its driver: the driver moves to a net of its own, each spare takes every signal input on the net before it, and the last spare drives the old net, which keeps its name and loads. The stage records every cell's master, place and orientation before the patch and stops if any differs afterwards or after routing; it routes the patched nets and the tie nets whose inputs it took incrementally, and fails on any router marker or net over the antenna ratio, which it reports and does not repair, since a diode would be a new cell. ``make spare-eco-signoff`` writes the GDS of the result and runs ``signoff run`` on it against the synthesized netlist. The trial patch in ``tests/cases/spare_eco_patch.tcl`` keeps the function (an inverter and a NAND with both inputs joined on ``cfg_err``, two inverters on ``cfg_rdata[0]``), so that sign-off's equivalence and structure checks still apply to it; a real fix changes the function and is judged against the corrected RTL. The runs that tried it are in the run records.
+The metal-only ECO. ``flow/spare_eco.tcl`` does the above for gates on the final database (``make spare-eco``, with the patch in ``SPARE_ECO_PATCH``). A patch is a list of ``splice`` commands, each naming the output pin (or, with ``splice_port``, the output port) whose net is patched and the spare kinds to put in series after its driver: the driver moves to a net of its own, each spare takes every signal input on the net before it, and the last spare drives the old net, which keeps its name and loads. The stage records every cell's master, place and orientation before the patch and stops if any differs afterwards or after routing (``make spare-eco-damaged`` shows it stopping on a patch that adds a buffer and on one that moves a spare by one site); it routes the patched nets and the tie nets whose inputs it took incrementally, and fails on any router marker or net over the antenna ratio, which it reports and does not repair, since a diode would be a new cell. ``make spare-eco-signoff`` writes the GDS of the result and runs ``signoff run`` on it against the synthesized netlist. The trial patch in ``tests/cases/spare_eco_patch.tcl`` keeps the function (an inverter and a NAND with both inputs joined on ``cfg_err``, two inverters on ``cfg_rdata[0]``), so that sign-off's equivalence and structure checks still apply to it; a real fix changes the function and is judged against the corrected RTL. The runs that tried it are in the run records.
 
 Alignment window
 ~~~~~~~~~~~~~~~~

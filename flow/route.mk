@@ -202,6 +202,21 @@ $(SPARE_ECO_DIR)/final/tumen_dc.gds: $(SPARE_ECO_DIR)/final/tumen_dc.def
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd in_def=$< -rd top=tumen_dc -rd out=$@ \
 	  > $(SPARE_ECO_DIR)/gds.log 2>&1 || { tail -20 $(SPARE_ECO_DIR)/gds.log; exit 1; }
 
+# The stage must stop on a patch that adds a cell, and on one that moves a cell.
+.PHONY: spare-eco-damaged
+spare-eco-damaged: $(FINAL_DIR)/tumen_dc.odb
+	@mkdir -p $(SPARE_ECO_DIR)_damaged
+	@for item in adds_cell moves_cell; do \
+	  log=$(SPARE_ECO_DIR)_damaged/$$item.log; \
+	  if ECO_DIR=$(SPARE_ECO_DIR)_damaged PATCH=tests/cases/spare_eco_$$item.tcl openroad -no_init -no_splash -exit \
+	    flow/spare_eco.tcl > $$log 2>&1; then \
+	    echo "FAIL spare eco $$item: the stage passed the patch"; exit 1; fi; \
+	  case $$item in adds_cell) want="cells before the patch";; moves_cell) want="cell spare_2_buf changed";; esac; \
+	  if grep "metal-only: .*$$want" $$log; then \
+	    echo "PASS spare eco $$item: the stage stopped on the damaged patch, as it must"; \
+	  else tail -5 $$log; echo "FAIL spare eco $$item: the stage stopped, but not on the damage"; exit 1; fi; \
+	done
+
 spare-eco-signoff: $(SPARE_ECO_DIR)/final/tumen_dc.gds $(FLOW_DIR)/synth/tumen_dc.v
 	@mkdir -p $(SPARE_ECO_DIR)/synth
 	cp $(FLOW_DIR)/synth/tumen_dc.v $(SPARE_ECO_DIR)/synth/tumen_dc.v

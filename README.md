@@ -67,6 +67,7 @@ The tools are the ones installed on the project's machines: Yosys (with `read_sl
 | `make test-fifo`, `test-fifo-damaged` | the FIFO unit bench with single upsets, and its twin that must fail |
 | `make check-handoff`, `check-handoff-damaged` | the hand-off SDCs read alone, and the copy that must fail |
 | `make spare-eco`, `spare-eco-signoff` | a metal-only change through the spare cells on the final database (`flow/spare_eco.tcl`, the patch in `SPARE_ECO_PATCH`, by default the trial in `tests/cases/spare_eco_patch.tcl`), into `build/spare_eco`; then its GDS and `signoff run` on it |
+| `make spare-eco-damaged` | the same stage on a patch that adds a cell and on one that moves a spare by a site, where it must stop |
 
 `THREADS` (default 8) pins the thread count of every tool run. `build/` holds every output and is not committed. `FLOW_DIR` selects the build folder of the flow, and `signoff run ... -D flow=FOLDER` judges it.
 
