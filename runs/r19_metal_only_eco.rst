@@ -38,6 +38,6 @@ Two earlier trials on the same database failed at sign-off, and each fault was f
 - The first patch spliced two inverters in series as the roles ``inv_a inv_b`` and was then changed to ``inv inv``. The stage took the last spare of a chain to be the one whose role equals the last role named, so with ``inv inv`` the first inverter drove the port's net as well: structure failed on a net with two drivers and equiv on ``cfg_rdata[0]``. The chain now counts its position.
 - The second patch put the spares after the port's output buffer, so that the NAND drove ``cfg_err`` directly: electrical failed (``port_buffers``: a port meeting logic with no buffer between). A port's net is now refused by ``splice``, and ``splice_port`` patches before the port's buffer, which stays the port's driver.
 
-The stage's cell comparison was seen to stop on damaged patches on r18's final database (commit after 1ddbec8, ``make spare-eco-damaged``): one that adds a buffer (``metal-only: 227745 cells before the patch, 227746 after``) and one that moves spare_2_buf by one site (``metal-only: cell spare_2_buf changed``).
+The stage's cell comparison was seen to stop on damaged patches on r18's final database (commit 288927c, ``make spare-eco-damaged``): one that adds a buffer (``metal-only: 227745 cells before the patch, 227746 after``) and one that moves spare_2_buf by one site (``metal-only: cell spare_2_buf changed``).
 
 Not done: a patch with a spare flip-flop, and a patch that changes the function (which would be judged against corrected RTL).
