@@ -13,7 +13,7 @@ Release 1.0 adds to run r14 (commit bccf4a9):
 - 63 spare clusters (756 cells, 13,488 um2, about 1% of the standard-cell area) placed after global placement for metal-only changes, derived in `doc/plan.rst`.
 - the outline set again for them: core 2,501.76 x 1,942.92 um, die 4.919 mm2.
 
-After the release, with the flow's stages unchanged: `make ci` runs its steps in three lanes side by side (commit 9451c47), and `flow/spare_eco.tcl` makes a metal-only change through the spares (`make spare-eco`, commit 499ca70). Run r19 patched r17's final database with a trial that keeps the function (five spares on two output ports and one register output, no cell added, moved or resized, ten nets rerouted) and gave SIGNOFF PASS (`runs/r19_metal_only_eco.rst`). CI (`make ci`) passed 9 of 9 steps on a clean clone of 3cb4f95 in 1,152 s (four threads, beside the release run's sign-off; 1,077 s on 9451c47).
+After the release, with the flow's stages unchanged: `make ci` runs its steps in three lanes side by side (commit 9451c47), and `flow/spare_eco.tcl` makes a metal-only change through the spares (`make spare-eco`, commit 499ca70). Run r19 patched r17's final database with a trial that keeps the function (five spares on two output ports and one register output, no cell added, moved or resized, ten nets rerouted) and gave SIGNOFF PASS (`runs/r19_metal_only_eco.rst`). CI (`make ci`) passed 9 of 9 steps on a clean clone of 6484906 in 940 s (four threads, with nothing else running; 1,152 s on 3cb4f95 beside the release run's sign-off).
 
 Open:
 - A metal-only patch with a spare flip-flop, and one that changes the function, have not been tried.
