@@ -183,6 +183,7 @@ clean-flow:
 # own checks of the placed design against the floorplan and scan targets
 .PHONY: check-floorplan check-floorplan-bounds check-floorplan-damaged test-descriptors ci
 CHECK_DATABASE ?= $(FLOW_DIR)/8_detail_place.odb
+CHECKS_DIR ?= build/checks
 
 # The final database is held to the specification's 51.5% to 52%. A placed database has
 # not yet had the tree and the repairs after placement, so its lower bound is looser.
@@ -195,13 +196,13 @@ check-floorplan: $(CHECK_DATABASE)
 # The utilization item must fail on a copy with 2% of the core's area in buffers removed,
 # and on one with buffers of 3% of the core's area added.
 check-floorplan-bounds: $(CHECK_DATABASE)
-	@mkdir -p build/checks
+	@mkdir -p $(CHECKS_DIR)
 	@for side in below above; do \
-	  DATABASE=$(CHECK_DATABASE) DAMAGED=build/checks/$$side.odb SIDE=$$side \
-	    openroad -no_init -no_splash -exit checks/floorplan_bounds.tcl > build/checks/$$side.log 2>&1 || exit 1; \
-	  DATABASE=build/checks/$$side.odb openroad -no_init -no_splash -exit checks/floorplan.tcl \
-	    > build/checks/$$side.check.log 2>&1; \
-	  if grep -E "^FAIL utilization" build/checks/$$side.check.log; then \
+	  DATABASE=$(CHECK_DATABASE) DAMAGED=$(CHECKS_DIR)/$$side.odb SIDE=$$side \
+	    openroad -no_init -no_splash -exit checks/floorplan_bounds.tcl > $(CHECKS_DIR)/$$side.log 2>&1 || exit 1; \
+	  DATABASE=$(CHECKS_DIR)/$$side.odb openroad -no_init -no_splash -exit checks/floorplan.tcl \
+	    > $(CHECKS_DIR)/$$side.check.log 2>&1; \
+	  if grep -E "^FAIL utilization" $(CHECKS_DIR)/$$side.check.log; then \
 	    echo "utilization check failed $$side its bounds, as it must"; \
 	  else echo "utilization check passed a database $$side its bounds"; exit 1; fi; \
 	done
@@ -211,15 +212,15 @@ check-floorplan-bounds: $(CHECK_DATABASE)
 # from its sibling's synchronizer, and a spare cell missing. Each of those items must fail.
 DAMAGE_ITEMS := orientation bank 2|triplicated registers|triplicated reset synchronizers|triplicated published pointers|copy resets|spare clusters
 check-floorplan-damaged: $(CHECK_DATABASE)
-	@mkdir -p build/checks
-	DATABASE=$(CHECK_DATABASE) DAMAGED=build/checks/damaged.odb \
-	  openroad -no_init -no_splash -exit checks/floorplan_damage.tcl > build/checks/damage.log 2>&1
-	@if DATABASE=build/checks/damaged.odb openroad -no_init -no_splash -exit checks/floorplan.tcl \
-	  > build/checks/damaged.log 2>&1; then \
+	@mkdir -p $(CHECKS_DIR)
+	DATABASE=$(CHECK_DATABASE) DAMAGED=$(CHECKS_DIR)/damaged.odb \
+	  openroad -no_init -no_splash -exit checks/floorplan_damage.tcl > $(CHECKS_DIR)/damage.log 2>&1
+	@if DATABASE=$(CHECKS_DIR)/damaged.odb openroad -no_init -no_splash -exit checks/floorplan.tcl \
+	  > $(CHECKS_DIR)/damaged.log 2>&1; then \
 	  echo "floorplan check passed a damaged database"; exit 1; fi
-	@grep -E "^FAIL" build/checks/damaged.log
+	@grep -E "^FAIL" $(CHECKS_DIR)/damaged.log
 	@items='$(DAMAGE_ITEMS)'; IFS='|'; missing=0; for item in $$items; do \
-	  grep -q "^FAIL $$item:" build/checks/damaged.log || { echo "floorplan check did not fail $$item"; missing=1; }; \
+	  grep -q "^FAIL $$item:" $(CHECKS_DIR)/damaged.log || { echo "floorplan check did not fail $$item"; missing=1; }; \
 	done; test $$missing -eq 0
 	@echo "floorplan check failed on the damaged database, item by item, as it must"
 
@@ -238,7 +239,7 @@ test-descriptors:
 # chains, the placement checks; and beside them early sign-off and the simulations. Each
 # step's output is printed whole when it ends, and a step runs its own parts one at a
 # time. A step without a result counts as failed.
-CI_STEPS := function descriptors fifo flow early floorplan damaged simulation simulation-damaged
+CI_STEPS := function revision descriptors fifo flow early floorplan damaged simulation simulation-damaged
 CI_DIR := build/ci/steps
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
@@ -260,7 +261,8 @@ $(CI_STEPS:%=ci-run-%): ci-run-%:
 	echo $$result > $(CI_DIR)/$*.result
 
 # lane order
-ci-run-descriptors: | ci-run-function
+ci-run-revision: | ci-run-function
+ci-run-descriptors: | ci-run-revision
 ci-run-fifo: | ci-run-descriptors
 ci-run-early ci-run-floorplan: | ci-run-flow
 ci-run-damaged: | ci-run-floorplan
@@ -270,6 +272,12 @@ ci-run-simulation-damaged: | ci-run-simulation
 .PHONY: $(CI_STEPS:%=ci-%)
 ci-function:
 	signoff run signoff/tumen_dc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
+# revision 1.1: the eco/ patches applied to a copy, its bench on the patched RTL, and the
+# same bench failing on release 1.0's RTL
+ci-revision:
+	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory eco1-bench
+	$(MAKE) --no-print-directory eco1-bench-release10
 ci-descriptors: test-descriptors
 ci-fifo: test-fifo test-fifo-damaged
 ci-flow: flow-ci
@@ -284,7 +292,7 @@ ci-simulation: build/simchecks/7_chains.v
 	$(MAKE) --no-print-directory check-four-state check-occ
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=build/simchecks/7_chains.v
 ci-simulation-damaged: build/simchecks/7_chains.v
-	$(MAKE) --no-print-directory check-four-state-damaged check-occ-damaged
+	$(MAKE) --no-print-directory check-four-state-damaged check-four-state-id-damaged check-occ-damaged
 	$(MAKE) --no-print-directory check-scan-damaged SCAN_NETLIST=build/simchecks/7_chains.v
 
 # own simulation checks
@@ -295,3 +303,6 @@ include tests/fifo.mk
 
 # routing, GDS, hand-off views and sign-off
 include flow/route.mk
+
+# revision 1.1, a metal-only change of release 1.0
+include eco/eco.mk

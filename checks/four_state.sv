@@ -205,6 +205,8 @@ module four_state;
 
   // register port, four-phase handshake
   int accesses;
+  int id_reads;
+  int id_errors;
 
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data);
     int cycles;
@@ -226,6 +228,13 @@ module four_state;
     end
     $display("%0.3f ns: %s 0x%04h ack %b err %b rdata %h", $realtime, write ? "write" : "read ", address, cfg_ack,
              cfg_err, cfg_rdata);
+    if (!write && address == 16'h0000) begin
+      id_reads++;
+      if (cfg_rdata !== `EXPECTED_ID || cfg_err !== 1'b0) begin
+        $display("  ID reads %h, expected %h", cfg_rdata, `EXPECTED_ID);
+        id_errors++;
+      end
+    end
     cfg_req = 1'b0;
     cycles = 0;
     while (cfg_ack !== 1'b0 && cycles < 200) begin
@@ -330,8 +339,11 @@ module four_state;
         $display("  %-9s known", output_names[i]);
       end
     end
+    $display("ID read %0d times, %0d not %h", id_reads, id_errors, `EXPECTED_ID);
     if (packet_markers == 0) begin
       $display("FAIL four-state: no uplink packet seen, so the uplink path was not exercised");
+    end else if (id_reads == 0 || id_errors != 0) begin
+      $display("FAIL four-state: ID reads differ from %h", `EXPECTED_ID);
     end else if (failed) begin
       $display("FAIL four-state: outputs unknown after reset");
     end else begin

@@ -1,4 +1,4 @@
-set usage "tclsh checks/four_state.tcl ?-damage? OUT_DIR RTL_FILE..."
+set usage "tclsh checks/four_state.tcl ?-damage? ?-id HEX? OUT_DIR RTL_FILE..."
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 proc fail {message} {
@@ -7,9 +7,24 @@ proc fail {message} {
 }
 
 set damage 0
-if {[lindex $argv 0] eq "-damage"} {
-  set damage 1
-  set argv [lrange $argv 1 end]
+set expected_id 7D0C0100
+while {[string match -* [lindex $argv 0]]} {
+  switch -- [lindex $argv 0] {
+    -damage {
+      set damage 1
+      set argv [lrange $argv 1 end]
+    }
+    -id {
+      set expected_id [lindex $argv 1]
+      set argv [lrange $argv 2 end]
+    }
+    default {
+      fail "unknown option [lindex $argv 0]"
+    }
+  }
+}
+if {![regexp {^[0-9A-Fa-f]{8}$} $expected_id]} {
+  fail "-id takes eight hexadecimal digits, not $expected_id"
 }
 if {[llength $argv] < 2} {
   fail "usage: $usage"
@@ -80,7 +95,7 @@ if {$damage} {
 
 # build and run
 set start [clock milliseconds]
-if {[catch {exec iverilog -g2012 -o $out/four_state.vvp -s four_state $root/checks/four_state.sv {*}$models {*}$sources \
+if {[catch {exec iverilog -g2012 -DEXPECTED_ID=32'h$expected_id -o $out/four_state.vvp -s four_state $root/checks/four_state.sv {*}$models {*}$sources \
     -l $cells/sg13g2_stdcell.v -l $cells/sg13g2_udp.v > $out/compile.log 2>@1}]} {
   fail "iverilog failed, see $out/compile.log"
 }
@@ -98,6 +113,8 @@ foreach line $lines {
   if {[regexp {^outputs checked from ([0-9.]+) ns} $line -> check_start]} {
     puts $line
   } elseif {[regexp {^  \S+ +(known|unknown)} $line]} {
+    puts $line
+  } elseif {[regexp {^ID read } $line]} {
     puts $line
   } elseif {[regexp {^(PASS|FAIL) four-state} $line]} {
     set verdict $line

@@ -5,7 +5,8 @@ SCAN_NETLIST ?= $(VIEWS_DIR)/tumen_dc.v
 OCC_NETLIST ?= $(FLOW_DIR)/synth/tumen_dc.v
 SIM_DESIGN_FILES := $(or $(DESIGN_FILES),rtl/tumen_pkg.sv rtl/*.sv)
 
-.PHONY: check-scan check-scan-damaged check-occ check-occ-damaged check-four-state check-four-state-damaged
+.PHONY: check-scan check-scan-damaged check-occ check-occ-damaged check-four-state check-four-state-damaged \
+  check-four-state-id-damaged
 
 # Every check ends on one PASS or FAIL line. The netlists are read as they are, so a missing one
 # fails the check instead of starting the flow.
@@ -48,10 +49,16 @@ check-occ-damaged:
 	$(call expect_failure,occ pulses damaged,occ_damaged,error: trigger [0-9]+: 3 pulses in clk_core,\
 	  tclsh checks/occ_pulses.tcl -damage $(SIM_DIR)/occ_damaged $(OCC_NETLIST))
 
-# no unknown output after reset, RTL in Icarus
+# no unknown output after reset, RTL in Icarus, and ID as FOUR_STATE_ID
+FOUR_STATE_ID ?= 7D0C0100
 check-four-state:
 	$(call need_tclsh,four-state)
-	@tclsh checks/four_state.tcl $(SIM_DIR)/four_state $(SIM_DESIGN_FILES)
+	@tclsh checks/four_state.tcl -id $(FOUR_STATE_ID) $(SIM_DIR)/four_state $(SIM_DESIGN_FILES)
+
+# release 1.0's ID read against revision 1.1's
+check-four-state-id-damaged:
+	$(call expect_failure,four-state id damaged,four_state_id_damaged,^FAIL four-state: ID reads differ,\
+	  tclsh checks/four_state.tcl -id 7D0C0101 $(SIM_DIR)/four_state_id_damaged $(SIM_DESIGN_FILES))
 
 check-four-state-damaged:
 	$(call expect_failure,four-state damaged,four_state_damaged,^  cfg_ack +unknown,\

@@ -106,28 +106,33 @@ $(VIEWS_DIR)/tumen_dc.gds: $(FINAL_DIR)/tumen_dc.gds
 HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_VIEWS := $(VIEWS_DIR)/tumen_dc.v $(HANDOFF_CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef) $(MODES:%=$(VIEWS_DIR)/sdc/%.sdc)
 
-handoff_read = NETLIST=$(VIEWS_DIR)/tumen_dc.v SPEF=$(VIEWS_DIR)/tumen_dc_$(2).spef CORNER=$(2) SDC=$(1) SDC_DUMP=$(3) \
+handoff_read = NETLIST=$(or $(4),$(VIEWS_DIR))/tumen_dc.v SPEF=$(or $(4),$(VIEWS_DIR))/tumen_dc_$(2).spef CORNER=$(2) SDC=$(1) SDC_DUMP=$(3) \
   sta -no_init -no_splash -exit -threads $(THREADS) checks/handoff_read.tcl
 
-.PHONY: check-handoff check-handoff-damaged
-check-handoff: $(HANDOFF_VIEWS)
-	@mkdir -p $(LOGS)
+# Each hand-off SDC of views folder $(1) read back alone, logs in $(2)
+define check_handoff
+	@mkdir -p $(2)
 	@status=0; \
 	for mode in $(MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    log=$(LOGS)/handoff_read_$${mode}_$$corner.log; \
-	    $(call handoff_read,$(VIEWS_DIR)/sdc/$$mode.sdc,$$corner,$(LOGS)/handoff_read_$${mode}_$$corner.sdc) \
+	    log=$(2)/handoff_read_$${mode}_$$corner.log; \
+	    $(call handoff_read,$(1)/sdc/$$mode.sdc,$$corner,$(2)/handoff_read_$${mode}_$$corner.sdc,$(1)) \
 	      > $$log 2>&1 || { grep -E "^FAIL" $$log; status=1; continue; }; \
 	    tail -1 $$log; \
 	  done; \
-	  if cmp -s $(LOGS)/handoff_sdc_$$mode.signoff.sdc $(LOGS)/handoff_read_$${mode}_slow_1p08V_125C.sdc; then \
+	  if cmp -s $(2)/handoff_sdc_$$mode.signoff.sdc $(2)/handoff_read_$${mode}_slow_1p08V_125C.sdc; then \
 	    echo "handoff sdc $$mode: constraints as read equal the sign-off SDC's"; \
 	  else \
-	    diff $(LOGS)/handoff_sdc_$$mode.signoff.sdc $(LOGS)/handoff_read_$${mode}_slow_1p08V_125C.sdc | head -10; \
+	    diff $(2)/handoff_sdc_$$mode.signoff.sdc $(2)/handoff_read_$${mode}_slow_1p08V_125C.sdc | head -10; \
 	    echo "handoff sdc $$mode: constraints as read differ from the sign-off SDC's"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
+endef
+
+.PHONY: check-handoff check-handoff-damaged
+check-handoff: $(HANDOFF_VIEWS)
+	$(call check_handoff,$(VIEWS_DIR),$(LOGS))
 
 # The same read must fail on the functional SDC as sign-off reads it, which still sources
 # the sign-off tool's sdc.tcl.
@@ -151,32 +156,62 @@ $(VIEWS_DIR)/sdc/%.sdc: $(STAMPS)/handoff_sdc_%
 	  || { tail -20 $(LOGS)/handoff_sdc_$*.log; exit 1; }
 	@grep "^sign-off SDC" $(LOGS)/handoff_sdc_$*.log
 
-# Sign-off of the final database, then the project's own checks on it. Every check runs
-# even when one fails. SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
+# Sign-off of release 1.0's final database and of revision 1.1's (eco/eco.mk), and the
+# project's own checks on each. Release 1.0's sign-off runs beside the revision's stages,
+# which start from the same final database; the revision's sign-off then runs beside the
+# own checks. The two sign-off runs do not overlap, since each rewrites runs/signoff.csv
+# with SIGNOFF_FLAGS=--record. Every check runs even when one fails.
+SIGNOFF_LOGS := build/signoff_logs
+.PHONY: signoff signoff-run checks-release10
 signoff: $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.gds $(FLOW_DIR)/synth/tumen_dc.v \
   $(CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef) $(VIEWS_DIR)/tumen_dc.v
-	@mkdir -p $(LOGS)
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run signoff/tumen_dc.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	echo "floorplan: checks/floorplan.tcl, log $(LOGS)/signoff_floorplan.log"; \
-	DATABASE=$(FINAL_DIR)/tumen_dc.odb UTILIZATION_MIN=51.5 openroad -no_init -no_splash -exit checks/floorplan.tcl \
-	  > $(LOGS)/signoff_floorplan.log 2>&1 || { grep -E "^FAIL" $(LOGS)/signoff_floorplan.log; status=1; }; \
-	grep -E "^(PASS|FAIL) utilization" $(LOGS)/signoff_floorplan.log; \
-	$(MAKE) --no-print-directory check-floorplan-bounds CHECK_DATABASE=$(FINAL_DIR)/tumen_dc.odb UTILIZATION_MIN=51.5 \
-	  > $(LOGS)/signoff_floorplan_bounds.log 2>&1 || status=1; \
-	tail -2 $(LOGS)/signoff_floorplan_bounds.log; \
-	echo "clocks: checks/clocks.tcl, log $(LOGS)/signoff_clocks.log"; \
-	DATABASE=$(FINAL_DIR)/tumen_dc.odb SPEF_slow=$(VIEWS_DIR)/tumen_dc_slow_1p08V_125C.spef \
-	  SPEF_typ=$(VIEWS_DIR)/tumen_dc_typ_1p20V_25C.spef SPEF_fast=$(VIEWS_DIR)/tumen_dc_fast_1p32V_m40C.spef \
-	  openroad -no_init -no_splash -exit checks/clocks.tcl > $(LOGS)/signoff_clocks.log 2>&1 \
-	  || { grep -E "^FAIL" $(LOGS)/signoff_clocks.log; status=1; }; \
-	tail -1 $(LOGS)/signoff_clocks.log; \
-	for check in four-state occ scan handoff handoff-damaged; do \
-	  echo "$$check: make check-$$check, log $(LOGS)/signoff_$$check.log"; \
-	  $(MAKE) --no-print-directory check-$$check > $(LOGS)/signoff_$$check.log 2>&1 || status=1; \
-	  tail -1 $(LOGS)/signoff_$$check.log; \
+	echo "sign-off of release 1.0 beside the stages of revision 1.1, logs in $(SIGNOFF_LOGS)"; \
+	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOGS)/signoff_release10.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco1-build > $(SIGNOFF_LOGS)/eco1_build.log 2>&1 & build=$$!; \
+	wait $$release || status=1; cat $(SIGNOFF_LOGS)/signoff_release10.log; \
+	wait $$build || status=1; cat $(SIGNOFF_LOGS)/eco1_build.log; \
+	echo "sign-off of revision 1.1 beside the own checks of both"; \
+	$(MAKE) --no-print-directory signoff-run-eco1 > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & revision=$$!; \
+	$(MAKE) --no-print-directory checks-release10 > $(SIGNOFF_LOGS)/checks_release10.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory checks-eco1 > $(SIGNOFF_LOGS)/checks_eco1.log 2>&1 & checks=$$!; \
+	wait $$release || status=1; echo "== own checks, release 1.0"; cat $(SIGNOFF_LOGS)/checks_release10.log; \
+	wait $$checks || status=1; echo "== own checks, revision 1.1"; cat $(SIGNOFF_LOGS)/checks_eco1.log; \
+	wait $$revision || status=1; cat $(SIGNOFF_LOGS)/signoff_eco1.log; \
+	exit $$status
+
+signoff-run: $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.gds $(FLOW_DIR)/synth/tumen_dc.v \
+  $(CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef) $(VIEWS_DIR)/tumen_dc.v
+	signoff run signoff/tumen_dc.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# own checks on a final database ($(1)), its views ($(2)), logs in $(3), checks folder $(4)
+define own_checks
+	@mkdir -p $(3) $(4)
+	@status=0; \
+	echo "floorplan: checks/floorplan.tcl, log $(3)/signoff_floorplan.log"; \
+	DATABASE=$(1) UTILIZATION_MIN=51.5 openroad -no_init -no_splash -exit checks/floorplan.tcl \
+	  > $(3)/signoff_floorplan.log 2>&1 || { grep -E "^FAIL" $(3)/signoff_floorplan.log; status=1; }; \
+	grep -E "^(PASS|FAIL) (utilization|spare)" $(3)/signoff_floorplan.log; \
+	$(MAKE) --no-print-directory check-floorplan-bounds CHECK_DATABASE=$(1) UTILIZATION_MIN=51.5 CHECKS_DIR=$(4) \
+	  > $(3)/signoff_floorplan_bounds.log 2>&1 || status=1; \
+	tail -2 $(3)/signoff_floorplan_bounds.log; \
+	echo "clocks: checks/clocks.tcl, log $(3)/signoff_clocks.log"; \
+	DATABASE=$(1) SPEF_slow=$(2)/tumen_dc_slow_1p08V_125C.spef \
+	  SPEF_typ=$(2)/tumen_dc_typ_1p20V_25C.spef SPEF_fast=$(2)/tumen_dc_fast_1p32V_m40C.spef \
+	  openroad -no_init -no_splash -exit checks/clocks.tcl > $(3)/signoff_clocks.log 2>&1 \
+	  || { grep -E "^FAIL" $(3)/signoff_clocks.log; status=1; }; \
+	tail -1 $(3)/signoff_clocks.log; \
+	for check in $(5); do \
+	  echo "$$check: make check-$$check, log $(3)/signoff_$$check.log"; \
+	  $(MAKE) --no-print-directory check-$$check $(6) > $(3)/signoff_$$check.log 2>&1 || status=1; \
+	  tail -1 $(3)/signoff_$$check.log; \
 	done; \
 	exit $$status
+endef
+
+checks-release10: $(FINAL_DIR)/tumen_dc.odb $(CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef) $(VIEWS_DIR)/tumen_dc.v
+	$(call own_checks,$(FINAL_DIR)/tumen_dc.odb,$(VIEWS_DIR),$(LOGS),build/checks,four-state occ scan handoff handoff-damaged,)
 
 # Metal-only ECO through the spare cells (flow/spare_eco.tcl) on the final database, its
 # GDS, and a sign-off run on the result. Not part of make signoff: the patch in
@@ -188,7 +223,7 @@ SPARE_ECO_PATCH ?= tests/cases/spare_eco_patch.tcl
 spare-eco: $(SPARE_ECO_DIR)/final/tumen_dc.gds
 
 $(STAMPS)/spare_eco: $(FINAL_DIR)/tumen_dc.odb FORCE
-	$(call stamp,flow/spare_eco.tcl $(SPARE_ECO_PATCH) $(OPENROAD_COMMON) $<)
+	$(call stamp,flow/spare_eco.tcl flow/spare_procs.tcl $(SPARE_ECO_PATCH) $(OPENROAD_COMMON) $<)
 $(SPARE_ECO_DIR)/final/tumen_dc.odb $(SPARE_ECO_DIR)/final/tumen_dc.def &: $(STAMPS)/spare_eco
 	@mkdir -p $(SPARE_ECO_DIR)/final
 	@echo "spare_eco: openroad flow/spare_eco.tcl, log $(SPARE_ECO_DIR)/spare_eco.log"
