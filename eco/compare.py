@@ -6,17 +6,22 @@ value in both netlists (flip-flops are matched by name, without Yosys's $_... su
 every flip-flop's D input and every output port is compared. scan_en and test_mode are held
 at 0, so scan flip-flops are compared on their functional input. The script prints each
 register or port whose next value differs and how often, and exits 1 when one does, or when
-the netlists do not hold the same registers and ports.
+the netlists do not hold the same registers and ports. It is a quick screen: sign-off's
+equivalence check is the proof.
 
     compare.py LIBERTY OLD.v NEW.v [--vectors N] [--seed S] [--bias PATTERN=P ...]
-                [--cut NET=FIRST&SECOND ...] [--term NET ...] [--term-all] [--expect NAME ...]
+        [--expect NAME ...] [--extra NAME ...] [--cut NET=FIRST&SECOND ...]
+        [--term NET ... | --term-all] [--term-for NAME] [--term-limit N]
 
---bias sets the probability of a 1 on sources whose name matches a glob pattern, so that
-rare conditions (an all-zero address) occur. --expect names registers allowed to differ
-(globs). --cut NET=FIRST&SECOND ORs the AND of two nets of OLD into net NET of OLD before comparing
-(a rectification to try; FIRST and SECOND must not lie in the fan-out of NET). --term prints,
-for each register that differs, which of the listed nets of OLD,
-ANDed in pairs, give exactly the missing ones (a rectification old | (x & y)).
+--bias sets the probability of a 1 on sources whose name matches a glob (register:NAME,
+an input port, macro:INSTANCE/PIN), so that rare conditions such as an all-zero address
+occur. --expect names registers and ports (port:NAME) allowed to differ, and --extra
+registers of OLD that NEW may lack (the spare flip-flops), both as globs.
+--cut ORs the AND of two nets of OLD into net NET of OLD before comparing: a rectification
+to try, whose FIRST and SECOND must not lie in the fan-out of NET.
+--term (or --term-all, every net of OLD) lists, for each differing register that matches
+--term-for, the pairs of nets of OLD whose AND gives exactly the missing ones, so that
+D | (x & y) equals NEW's next value; the pairs with the fewest sources come first.
 """
 import argparse
 import fnmatch
@@ -255,6 +260,7 @@ def main():
     parser.add_argument("--term-limit", type=int, default=12)
     parser.add_argument("--term-for", default="*")
     parser.add_argument("--expect", action="append", default=[])
+    parser.add_argument("--extra", action="append", default=[])
     parser.add_argument("--hold", action="append", default=["scan_en=0", "test_mode=0"])
     args = parser.parse_args()
 
@@ -266,7 +272,8 @@ def main():
         if sorted(old.ports[kind]) != sorted(new.ports[kind]):
             print(f"ports differ: {kind}s")
             problems += 1
-    only_old = sorted(set(old.registers) - set(new.registers))
+    only_old = sorted(name for name in set(old.registers) - set(new.registers)
+                      if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.extra))
     only_new = sorted(set(new.registers) - set(old.registers))
     for name in only_old[:20]:
         print(f"register only in {args.old}: {name}")

@@ -20,6 +20,10 @@
 #     name), and X drives the old net and its loads.
 #   term_load LOAD_PIN FIRST SECOND
 #     the same between the net on input pin LOAD_PIN and that pin alone.
+#   copy SOURCE
+#     a spare buffer beside the driver of SOURCE's net (an instance/pin or a net name), on
+#     that net; returns the name of the buffer's new output net, for use as FIRST or SECOND
+#     of a term, so that long new branches load the buffer and not a critical net.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -252,6 +256,8 @@ proc place_term {old first second out anchors label} {
   puts [lindex $::report_lines end]
 }
 
+# The spare goes nearest to the patched net's own pins, since the term lies on that net's
+# path; the inputs A1 and A2 reach it from wherever their nets run.
 proc term {driver_pin first second} {
   set driver [find_pin $driver_pin]
   if {![$driver isOutputSignal]} {
@@ -263,7 +269,7 @@ proc term {driver_pin first second} {
   }
   set first_net [source_net $first]
   set second_net [source_net $second]
-  set anchors [concat [$net getITerms] [net_drivers $first_net] [net_drivers $second_net]]
+  set anchors [$net getITerms]
   lappend ::touched $net $first_net $second_net
   $driver disconnect
   set own [new_net]
@@ -282,10 +288,35 @@ proc term_load {load_pin first second} {
   }
   set first_net [source_net $first]
   set second_net [source_net $second]
-  set anchors [concat [list $load] [net_drivers $net] [net_drivers $first_net] [net_drivers $second_net]]
+  set anchors [concat [list $load] [net_drivers $net]]
   lappend ::touched $net $first_net $second_net
   $load disconnect
   set last [new_net]
   $load connect $last
   place_term $net $first_net $second_net $last $anchors "term $load_pin = [$net getName] + [$first_net getName] [$second_net getName]"
+}
+
+proc copy {source} {
+  set net [source_net $source]
+  set drivers [net_drivers $net]
+  if {[llength $drivers] != 1} {
+    error "$source: net [$net getName] has [llength $drivers] drivers"
+  }
+  lassign [centroid $drivers] x y
+  lassign [nearest_spare buf $x $y] spare distance
+  lappend ::touched $net
+  $spare setDoNotTouch 0
+  set input [$spare findITerm A]
+  set tie [$input getNet]
+  if {$tie ne "NULL"} {
+    lappend ::touched $tie
+  }
+  $input disconnect
+  $input connect $net
+  set out [new_net]
+  [$spare findITerm X] connect $out
+  $spare setDoNotTouch 1
+  lappend ::report_lines "copy [$net getName] -> [$spare getName] ([format %.1f $distance] um from the driver) -> [$out getName]"
+  puts [lindex $::report_lines end]
+  return [$out getName]
 }

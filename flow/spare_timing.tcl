@@ -27,8 +27,43 @@ read_db $::env(DATABASE)
 
 source $flow_scripts/spare_procs.tcl
 set patch [expr {[info exists ::env(PATCH)] ? $::env(PATCH) : ""}]
+set report [open $report_file w]
+puts $report "corner $corner, mode $mode, database $::env(DATABASE), patch [expr {$patch eq "" ? "none (extracted)" : $patch}]"
+
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+proc worst {kind through} {
+  set paths [find_timing_paths -through $through -path_delay [dict get {setup max hold min} $kind] -group_path_count 1]
+  if {![llength $paths]} {
+    return [list "" "no path"]
+  }
+  set path [lindex $paths 0]
+  return [list [format %.3f [get_property $path slack]] "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"]
+}
+
+# Before the patch: the released timing through each pin that the patch cuts
+set spef $::env(SPEF)
 if {$patch ne ""} {
+  if {$spef ne ""} {
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
+  set file [open $patch]
+  set cuts [regexp -all -inline -line {^term(?:_load)? (\S+)} [read $file]]
+  close $file
+  foreach {line pin} $cuts {
+    foreach kind {setup hold} {
+      lassign [worst $kind [get_pins $pin]] slack detail
+      puts $report [format "%-6s %-5s release %-28s slack %7s  %s" $kind $mode $pin $slack $detail]
+    }
+  }
   source $patch
+}
+if {[info exists ::env(NETLIST)] && $::env(NETLIST) ne ""} {
+  write_verilog $::env(NETLIST)
 }
 
 # the patch's spares: those whose output now drives a net
@@ -46,16 +81,11 @@ if {![llength $spares]} {
   error "no spare drives a net"
 }
 
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-
 # released extraction without the touched nets, whose pins changed
 proc plain {name} {
   return [string map {\\ ""} $name]
 }
-set spef $::env(SPEF)
-if {$patch ne ""} {
+if {$patch ne "" && $spef ne ""} {
   set dropped {}
   foreach net [lsort -unique $touched] {
     dict set dropped [plain [$net getName]] 1
@@ -90,8 +120,6 @@ if {$patch ne ""} {
   puts "patch: [llength [lsort -unique $touched]] nets touched, $removed taken out of the released extraction"
 }
 
-set report [open $report_file w]
-puts $report "corner $corner, mode $mode, database $::env(DATABASE), patch [expr {$patch eq "" ? "none (extracted)" : $patch}]"
 set scales [expr {$patch eq "" ? {1} : $::env(SCALES)}]
 set rc_corner [lindex [split $corner _] 0]
 foreach scale $scales {
@@ -101,24 +129,18 @@ foreach scale $scales {
     set_wire_rc -signal -resistance [expr {[lindex $rc 0] * $scale}] -capacitance [expr {[lindex $rc 1] * $scale}]
     estimate_parasitics -placement
   }
-  read_spef $spef
+  if {$spef ne ""} {
+    read_spef $spef
+  }
   foreach spare $spares {
     foreach term [$spare getITerms] {
       if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
         continue
       }
       set pin [get_pins [$spare getName]/[[$term getMTerm] getName]]
-      foreach {kind delay} {setup max hold min} {
-        set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1]
-        if {![llength $paths]} {
-          puts $report [format "%-6s %-5s x%-4s %-28s no path" $kind $mode $scale [$spare getName]]
-          continue
-        }
-        set path [lindex $paths 0]
-        set start [get_full_name [get_property $path startpoint]]
-        set end [get_full_name [get_property $path endpoint]]
-        puts $report [format "%-6s %-5s x%-4s %-28s slack %7.3f  %s -> %s" $kind $mode $scale [$spare getName] \
-          [get_property $path slack] $start $end]
+      foreach kind {setup hold} {
+        lassign [worst $kind $pin] slack detail
+        puts $report [format "%-6s %-5s x%-6s %-28s slack %7s  %s" $kind $mode $scale [$spare getName] $slack $detail]
       }
     }
   }
