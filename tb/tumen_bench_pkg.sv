@@ -926,6 +926,7 @@ package tumen_bench_pkg;
         "workload": watchdog_ns = 150000.0;
         "truncate": watchdog_ns = 120000.0;
         "errors": watchdog_ns = 400000.0;
+        "capture": watchdog_ns = 150000.0;
         default: watchdog_ns = 80000.0;
       endcase
     endfunction
@@ -2700,7 +2701,91 @@ package tumen_bench_pkg;
       start_background();
       next_slot = links.slot_after($realtime + 800.0);
       reset_traffic(3, 4, record);
+      shift_clock_check();
       finish_run(20000.0);
+    endtask
+
+    // Shift mode puts every link flip-flop on scan_clk. After a link reset in shift, the RTL loads its idle
+    // byte into up_data at the first scan_clk edge, and in the netlist the toggling scan_in has reached the
+    // uplink flip-flops once scan_clk has run longer than any chain (1,026 flip-flops), so up_data must have
+    // left zero by then. The check reads no chain contents, so unknown values on the scan paths do not matter.
+    task shift_clock_check();
+      const int flush_cycles = 1200;
+      process edge_watch;
+      process change_watch;
+      real rise_ns;
+      bit left_zero;
+      int cycles;
+      stop_background();
+      scoreboard.drain(20000.0);
+      check_counter_reads();
+      while (cfg.lock) begin
+        @(posedge port.clk_cfg);
+      end
+      cfg.shifting = 1;
+      uplinks.flush(0);
+      port.test_mode = 1'b1;
+      port.scan_en = 1'b1;
+      port.scan_in = '0;
+      ->port.update;
+      #200.0;
+      port.rst_link_n = 1'b0;
+      ->port.update;
+      #100.0;
+      if (port.up_data !== '0) begin
+        fail($sformatf("shift mode: up_data is %h during the link reset", port.up_data));
+      end
+
+      // up_data changes only at a rising scan_clk edge
+      rise_ns = -1.0;
+      fork
+        begin
+          edge_watch = process::self();
+          forever begin
+            @(posedge port.scan_clk);
+            rise_ns = $realtime;
+          end
+        end
+        begin
+          change_watch = process::self();
+          forever begin
+            @(port.up_data);
+            if ($realtime != rise_ns) begin
+              fail($sformatf("shift mode: up_data changed to %h away from a rising scan_clk edge", port.up_data));
+            end
+          end
+        end
+      join_none
+      #0;
+
+      @(negedge port.scan_clk);
+      port.rst_link_n = 1'b1;
+      ->port.update;
+      left_zero = 0;
+      cycles = 0;
+      while (cycles < flush_cycles && !left_zero) begin
+        @(negedge port.scan_clk);
+        port.scan_in = ~port.scan_in;
+        ->port.update;
+        cycles++;
+        left_zero = (|port.up_data) === 1'b1;
+      end
+      edge_watch.kill();
+      change_watch.kill();
+      if (left_zero) begin
+        note($sformatf("shift mode: up_data left zero %0d scan_clk cycles after the link reset", cycles));
+      end else begin
+        fail($sformatf("shift mode: up_data still zero %0d scan_clk cycles after the link reset, no scan_clk at the link flip-flops",
+                       cycles));
+      end
+
+      port.test_mode = 1'b0;
+      port.scan_en = 1'b0;
+      port.scan_in = '0;
+      ->port.update;
+      #200.0;
+      reset_everything();
+      cfg.shifting = 0;
     endtask
 
     task run();
