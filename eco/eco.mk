@@ -155,7 +155,8 @@ $(ECO1_VIEWS)/sdc/%.sdc: $(ECO1_STAMPS)/handoff_sdc_%
 # Everything the revision's sign-off and own checks read. The revision's sign-off judges
 # its database with the patched RTL's synthesis as the reference and the patched bench.
 .PHONY: eco1-build signoff-run-eco1 checks-eco1 check-handoff-eco1
-eco1-build: $(ECO1_DIR)/design.json $(ECO1_FLOW)/synth/tumen_dc.v $(ECO1_FINAL)/tumen_dc.gds eco1-views eco1-timing-after
+eco1-build: $(ECO1_DIR)/design.json $(ECO1_FLOW)/synth/tumen_dc.v $(ECO1_FINAL)/tumen_dc.gds eco1-views \
+  eco1-timing-before eco1-timing-after
 
 signoff-run-eco1: eco1-build
 	signoff run signoff/tumen_dc_eco1.toml --out build/signoff/tumen_dc_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -162,6 +162,7 @@ $(VIEWS_DIR)/sdc/%.sdc: $(STAMPS)/handoff_sdc_%
 # own checks. The two sign-off runs do not overlap, since each rewrites runs/signoff.csv
 # with SIGNOFF_FLAGS=--record. Every check runs even when one fails.
 SIGNOFF_LOGS := build/signoff_logs
+ECO1_BUILD_THREADS := 4
 .PHONY: signoff signoff-run checks-release10
 signoff: $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.gds $(FLOW_DIR)/synth/tumen_dc.v \
   $(CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef) $(VIEWS_DIR)/tumen_dc.v
@@ -169,7 +170,7 @@ signoff: $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.gds $(FLOW_DIR)/synth/t
 	@status=0; \
 	echo "sign-off of release 1.0 beside the stages of revision 1.1, logs in $(SIGNOFF_LOGS)"; \
 	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOGS)/signoff_release10.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco1-build > $(SIGNOFF_LOGS)/eco1_build.log 2>&1 & build=$$!; \
+	$(MAKE) --no-print-directory -j3 eco1-build THREADS=$(ECO1_BUILD_THREADS) > $(SIGNOFF_LOGS)/eco1_build.log 2>&1 & build=$$!; \
 	wait $$release || status=1; cat $(SIGNOFF_LOGS)/signoff_release10.log; \
 	wait $$build || status=1; cat $(SIGNOFF_LOGS)/eco1_build.log; \
 	echo "sign-off of revision 1.1 beside the own checks of both"; \
