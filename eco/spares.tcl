@@ -1,11 +1,12 @@
-# Revision 1.1 through the spare AND-OR gates of release 1.0's final database. Each term
-# ORs (x & y) into a net that is 0 whenever it is needed: B1 takes the old driver, A1 and A2
-# two existing nets, and the gate drives the old net.
+# Revision 1.1 through spare gates of release 1.0's final database. Each term ORs (x & y)
+# into a net that is 0 whenever it is needed, and the gate drives the old net.
 
 # H2[31:29] = CONTROL.uplink_count while the packer accepts a packet. Synthesis built the
 # header word twice, once for the CRC's registered input (u_crc.held[93..95]) and once in
 # the write data of the packet buffer's bank 2, which takes H2 at the start, so each bit
-# needs two terms. Both old nets are 0 while accept is high.
+# needs two terms. Each old net comes from a gate with accept on one input that forces it
+# to 0, so a spare multiplexer on accept serves as well as an AND-OR gate and the nearer is
+# taken. The terms go in the order of their released slack, least first.
 # accept runs through a chain of small buffers that is already close to its load limit, and
 # the voted uplink_count bits feed the writer. The terms take both from spare buffers beside
 # their drivers, so that the new branches, several hundred um long, load only those.
@@ -13,12 +14,12 @@ set accept [copy _089527_/Y]
 set count0 [copy _091092_/X]
 set count1 [copy _008922_]
 set count2 [copy _008940_]
-term _093839_/Y $accept $count0
-term _152017_/Y $accept $count0
-term _093747_/Y $accept $count1
-term _151985_/Y $accept $count1
-term _093615_/Y $accept $count2
-term _152896_/Y $accept $count2
+select _151985_/Y $accept $count1
+select _152896_/Y $accept $count2
+select _152017_/Y $accept $count0
+select _093839_/Y $accept $count0
+select _093615_/Y $accept $count2
+select _093747_/Y $accept $count1
 
 # ID[0] = 1: the next value of cfg_rdata[0] gains the decode of a read of address 0 in the
 # DECODE state, as two existing nets of the register port's read multiplexer

@@ -20,6 +20,9 @@
 #     name), and X drives the old net and its loads.
 #   term_load LOAD_PIN FIRST SECOND
 #     the same between the net on input pin LOAD_PIN and that pin alone.
+#   select DRIVER_PIN FIRST SECOND
+#     term, for a net that is 0 whenever FIRST is 1: the nearer of a spare AND-OR gate and
+#     a spare multiplexer (X = FIRST ? SECOND : old).
 #   copy SOURCE
 #     a spare buffer beside the driver of SOURCE's net (an instance/pin or a net name), on
 #     that net; returns the name of the buffer's new output net, for use as FIRST or SECOND
@@ -46,33 +49,37 @@ proc centre {box} {
 
 # signal pins of a spare role, output first
 set role_pins {
-  inv {Y A} inv_a {Y A} inv_b {Y A} buf {X A} nand {Y {A B}} nor {Y {A B}} andor {X {A1 A2 B1}}
+  inv {Y A} inv_a {Y A} inv_b {Y A} buf {X A} nand {Y {A B}} nor {Y {A B}} andor {X {A1 A2 B1}} mux {X {A0 A1 S}}
 }
 
 # the nearest free spare of a role to a point: a spare is free while its output has no net
-proc nearest_spare {role x y} {
-  set output [lindex [dict get $::role_pins $role] 0]
+proc nearest_spare {roles x y} {
   set best ""
   set best_distance 0
+  set best_role ""
   foreach inst [$::block getInsts] {
-    if {![string match spare_*_${role}* [$inst getName]]} {
-      continue
-    }
-    if {[[$inst findITerm $output] getNet] ne "NULL" || [info exists ::used([$inst getName])]} {
-      continue
-    }
-    lassign [centre [$inst getBBox]] cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+    foreach role $roles {
+      if {![string match spare_*_${role}* [$inst getName]]} {
+        continue
+      }
+      set output [lindex [dict get $::role_pins $role] 0]
+      if {[[$inst findITerm $output] getNet] ne "NULL" || [info exists ::used([$inst getName])]} {
+        continue
+      }
+      lassign [centre [$inst getBBox]] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+        set best_role $role
+      }
     }
   }
   if {$best eq ""} {
-    error "no free spare $role"
+    error "no free spare of $roles"
   }
   set ::used([$best getName]) 1
-  return [list $best [expr {$best_distance / double($::units)}]]
+  return [list $best [expr {$best_distance / double($::units)}] $best_role]
 }
 
 
@@ -227,11 +234,12 @@ proc pin_distance {spare term} {
 }
 
 # wires the nearest free AND-OR spare: B1 on net OLD, A1 and A2 on FIRST and SECOND, X on OUT
-proc place_term {old first second out anchors label} {
+proc place_term {old first second out anchors label roles} {
   lassign [centroid $anchors] x y
-  lassign [nearest_spare andor $x $y] spare distance
+  lassign [nearest_spare $roles $x $y] spare distance role
+  set pins [dict get {andor {B1 A1 A2} mux {A0 S A1}} $role]
   $spare setDoNotTouch 0
-  foreach {pin net} [list B1 $old A1 $first A2 $second] {
+  foreach pin $pins net [list $old $first $second] {
     set term [$spare findITerm $pin]
     set tie [$term getNet]
     if {$tie ne "NULL"} {
@@ -243,7 +251,7 @@ proc place_term {old first second out anchors label} {
   [$spare findITerm X] connect $out
   $spare setDoNotTouch 1
   set reach {}
-  foreach {pin net} [list B1 $old A1 $first A2 $second X $out] {
+  foreach pin [concat $pins X] net [list $old $first $second $out] {
     set far 0.0
     foreach term [$net getITerms] {
       if {[$term getInst] ne $spare} {
@@ -258,7 +266,7 @@ proc place_term {old first second out anchors label} {
 
 # The spare goes nearest to the patched net's own pins, since the term lies on that net's
 # path; the inputs A1 and A2 reach it from wherever their nets run.
-proc term {driver_pin first second} {
+proc term {driver_pin first second {roles andor}} {
   set driver [find_pin $driver_pin]
   if {![$driver isOutputSignal]} {
     error "$driver_pin is not an output pin"
@@ -274,10 +282,10 @@ proc term {driver_pin first second} {
   $driver disconnect
   set own [new_net]
   $driver connect $own
-  place_term $own $first_net $second_net $net $anchors "term [$net getName] = $driver_pin + [$first_net getName] [$second_net getName]"
+  place_term $own $first_net $second_net $net $anchors "term [$net getName] = $driver_pin + [$first_net getName] [$second_net getName]" $roles
 }
 
-proc term_load {load_pin first second} {
+proc term_load {load_pin first second {roles andor}} {
   set load [find_pin $load_pin]
   if {![$load isInputSignal]} {
     error "$load_pin is not an input pin"
@@ -293,7 +301,7 @@ proc term_load {load_pin first second} {
   $load disconnect
   set last [new_net]
   $load connect $last
-  place_term $net $first_net $second_net $last $anchors "term $load_pin = [$net getName] + [$first_net getName] [$second_net getName]"
+  place_term $net $first_net $second_net $last $anchors "term $load_pin = [$net getName] + [$first_net getName] [$second_net getName]" $roles
 }
 
 proc copy {source} {
@@ -319,4 +327,11 @@ proc copy {source} {
   lappend ::report_lines "copy [$net getName] -> [$spare getName] ([format %.1f $distance] um from the driver) -> [$out getName]"
   puts [lindex $::report_lines end]
   return [$out getName]
+}
+
+# Where the old net is 0 whenever FIRST is 1, old + FIRST SECOND equals FIRST ? SECOND : old,
+# so a spare multiplexer (S on FIRST, A1 on SECOND, A0 on the old net) serves as well as an
+# AND-OR gate, and the nearer of the two is taken.
+proc select {driver_pin first second} {
+  term $driver_pin $first $second {andor mux}
 }
