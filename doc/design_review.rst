@@ -195,3 +195,31 @@ These were found by reasoning, unit benches or the mutant runs after the review,
      - flow/spare_eco.tcl (make spare-eco) wires a patch through free spares and stops if any cell is added, removed, moved or resized. Run r19 patched r17's final database with a function-keeping trial (two output ports and one register output, five spares, ten nets rerouted) and gave SIGNOFF PASS, equivalence and structure included; its first two trials failed sign-off on faults of the stage (a chain of two spares of one kind, and a NAND put after a port's buffer), both fixed. Still open: a patch with a spare flip-flop, and one that changes the function.
    * - The floorplan check counts a spare whose output drives a net as in use and leaves its inputs unchecked, so a spare wired wrongly by hand would pass it.
      - Open. Sign-off's structure and equivalence checks judge the patched design (run r19).
+
+Revision 1.1
+------------
+
+Revision 1.1 (ID 0x7D0C0101, H2[31:29] carrying the packet's uplink count) is made on release 1.0's routed database with spare cells and new metal only (``eco/``). These cases belong to that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Case
+     - Covered by
+     - State
+   * - Resynthesizing the patched RTL and copying the changed registers' fan-in cones into the database would add cells. The patch must instead be the smallest rectification at existing nets, and it must equal the patched RTL's synthesis register by register.
+     - ``eco/compare.py`` on release 1.0's netlist against the patched synthesis; sign-off's equivalence check on the revision's database against the patched synthesis
+     - PLACEHOLDER
+   * - The router moves wires beside the patched nets and may move clock trunks, so a metal-only change can shift the clock tree's latency and the neighbours' delays.
+     - the frozen check (nets rerouted, clock tree cells and sinks), checks/clocks.tcl and sign-off's timing on the revision's database
+     - PLACEHOLDER
+   * - The new wires' delay is only estimated before routing, so a patch that looks met may miss after routing.
+     - make eco1-timing-before (released extraction on every untouched net, placement estimates at 1, 2 and 4 times the fitted RC on the touched nets) and make eco1-timing-after (the revision's own extraction)
+     - PLACEHOLDER
+   * - A CONTROL write that meets a packet's start may take effect from that packet or the next. The packet must be striped over exactly the count in its H2.
+     - striping and one_uplink of the revision's bench: bursts of packets with uplink_count rewritten at random times; every packet's H2[31:29] checked against the uplinks that carry its H0 and the counts written
+     - PLACEHOLDER
+   * - A register in the patch would need three copies at least 10 um apart and a vote, a clock moved onto a spare flip-flop would change the frozen tree's sinks, and such a flip-flop would be off the scan chains.
+     - the patch uses gates and buffers only; the frozen check keeps the clock tree's cells and sinks
+     - PLACEHOLDER

@@ -7,13 +7,16 @@
 # needs two terms. Each old net comes from a gate with accept on one input that forces it
 # to 0, so a spare multiplexer on accept serves as well as an AND-OR gate and the nearer is
 # taken. The terms go in the order of their released slack, least first.
-# accept runs through a chain of small buffers that is already close to its load limit, and
-# the voted uplink_count bits feed the writer. The terms take both from spare buffers beside
-# their drivers, so that the new branches, several hundred um long, load only those.
+# accept runs through a chain of small buffers that is already close to its load limit, so
+# the terms take it from a spare buffer beside its driver, and the new branches, several
+# hundred um long, load only that buffer. The voted uplink_count bits are taken from the
+# buffers that carry them to the packer's writer, 300 to 500 um from the terms: from the
+# voters themselves, about 1 mm away, the new branches broke the Metal4 antenna ratio at
+# the spare inputs (204 and 209 against 200).
 set accept [copy _089527_/Y]
-set count0 [copy _091092_/X]
-set count1 [copy _008922_]
-set count2 [copy _008940_]
+set count0 place26124/X
+set count1 place25283/X
+set count2 place25282/X
 select _151985_/Y $accept $count1
 select _152896_/Y $accept $count2
 select _152017_/Y $accept $count0

@@ -52,8 +52,9 @@ if {$patch ne ""} {
     estimate_parasitics -placement
   }
   set file [open $patch]
-  set cuts [regexp -all -inline -line {^term(?:_load)? (\S+)} [read $file]]
+  set cuts [regexp -all -inline -line {^(?:term|term_load|select) (\S+)} [read $file]]
   close $file
+  puts $report [format "worst  %-5s release setup %7.3f hold %7.3f (whole block)" $mode [sta::worst_slack -max] [sta::worst_slack -min]]
   foreach {line pin} $cuts {
     foreach kind {setup hold} {
       lassign [worst $kind [get_pins $pin]] slack detail
@@ -132,6 +133,7 @@ foreach scale $scales {
   if {$spef ne ""} {
     read_spef $spef
   }
+  puts $report [format "worst  %-5s x%-6s setup %7.3f hold %7.3f (whole block)" $mode $scale [sta::worst_slack -max] [sta::worst_slack -min]]
   foreach spare $spares {
     foreach term [$spare getITerms] {
       if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
