@@ -210,16 +210,16 @@ Revision 1.1 (ID 0x7D0C0101, H2[31:29] carrying the packet's uplink count) is ma
      - State
    * - Resynthesizing the patched RTL and copying the changed registers' fan-in cones into the database would add cells. The patch must instead be the smallest rectification at existing nets, and it must equal the patched RTL's synthesis register by register.
      - ``eco/compare.py`` on release 1.0's netlist against the patched synthesis; sign-off's equivalence check on the revision's database against the patched synthesis
-     - PLACEHOLDER
+     - passes on the screen: release 1.0's final netlist with the patch applied in memory equals the patched synthesis on every register over 4,096 random vectors (run r20), where the two syntheses differ at 7 registers. Synthesis built H2 twice, so each H2 bit takes two terms, one for the CRC's registered input and one for bank 2's write data. Sign-off's equivalence on the routed revision has not run yet, since no routed trial has passed the stage
    * - The router moves wires beside the patched nets and may move clock trunks, so a metal-only change can shift the clock tree's latency and the neighbours' delays.
      - the frozen check (nets rerouted, clock tree cells and sinks), checks/clocks.tcl and sign-off's timing on the revision's database
-     - PLACEHOLDER
+     - open: the routed trials of r20 had no router marker, and the frozen check has not run on a routed revision. The stage rerouted 26 to 32 nets per trial, the patched nets, the nets whose inputs were taken and the spares' tie nets
    * - The new wires' delay is only estimated before routing, so a patch that looks met may miss after routing.
      - make eco1-timing-before (released extraction on every untouched net, placement estimates at 1, 2 and 4 times the fitted RC on the touched nets) and make eco1-timing-after (the revision's own extraction)
-     - PLACEHOLDER
+     - make eco1-timing-before in r20: the terms' slowest path keeps +0.903 ns at the fitted RC and -0.047 ns at twice it, so the estimate may be about 1.8 times short; the whole block stays at +0.066 ns. The routed figures are open
    * - A CONTROL write that meets a packet's start may take effect from that packet or the next. The packet must be striped over exactly the count in its H2.
      - striping and one_uplink of the revision's bench: bursts of packets with uplink_count rewritten at random times; every packet's H2[31:29] checked against the uplinks that carry its H0 and the counts written
-     - PLACEHOLDER
+     - passes on the patched RTL in all twelve runs (striping: 5 packets met a write in flight; one_uplink: 5), and the same bench fails on release 1.0's RTL on H2[31:29] and ID (make eco1-bench-release10, in CI)
    * - A register in the patch would need three copies at least 10 um apart and a vote, a clock moved onto a spare flip-flop would change the frozen tree's sinks, and such a flip-flop would be off the scan chains.
      - the patch uses gates and buffers only; the frozen check keeps the clock tree's cells and sinks
-     - PLACEHOLDER
+     - the patch uses gates and buffers only (7 terms, 4 buffer copies). The frozen check has not run on a routed revision

@@ -9,14 +9,16 @@
 # taken. The terms go in the order of their released slack, least first.
 # accept runs through a chain of small buffers that is already close to its load limit, so
 # the terms take it from a spare buffer beside its driver, and the new branches, several
-# hundred um long, load only that buffer. The voted uplink_count bits are taken from the
-# buffers that carry them to the packer's writer, 300 to 500 um from the terms: from the
-# voters themselves, about 1 mm away, the new branches broke the Metal4 antenna ratio at
-# the spare inputs (204 and 209 against 200).
+# hundred um long, load only that buffer. The voted uplink_count bits come from voters about
+# 1 mm from the terms. Every net a term joins is routed again whole, and a millimetre of new
+# wire on one of them broke the Metal4 antenna ratio at a gate of that net (203 to 209
+# against 200) in three routed trials: with the voters' nets, with spare buffers beside the
+# voters, and with the buffers that carry the bits to the writer. Diodes would be new cells,
+# so each bit passes a spare buffer about halfway, which cuts the wire in two.
 set accept [copy _089527_/Y]
-set count0 place26124/X
-set count1 place25283/X
-set count2 place25282/X
+set count0 [copy _091092_/X {1450 950}]
+set count1 [copy _008922_ {1450 950}]
+set count2 [copy _008940_ {1450 950}]
 select _151985_/Y $accept $count1
 select _152896_/Y $accept $count2
 select _152017_/Y $accept $count0

@@ -23,10 +23,11 @@
 #   select DRIVER_PIN FIRST SECOND
 #     term, for a net that is 0 whenever FIRST is 1: the nearer of a spare AND-OR gate and
 #     a spare multiplexer (X = FIRST ? SECOND : old).
-#   copy SOURCE
-#     a spare buffer beside the driver of SOURCE's net (an instance/pin or a net name), on
-#     that net; returns the name of the buffer's new output net, for use as FIRST or SECOND
-#     of a term, so that long new branches load the buffer and not a critical net.
+#   copy SOURCE ?{X Y}?
+#     a spare buffer on the net of SOURCE (an instance/pin or a net name), beside its driver
+#     or nearest to the point X Y (um); returns the name of the buffer's new output net, for
+#     use as FIRST or SECOND of a term, so that long new branches load the buffer and not a
+#     critical net, or so that a long branch is cut in two.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -304,13 +305,19 @@ proc term_load {load_pin first second {roles andor}} {
   place_term $net $first_net $second_net $last $anchors "term $load_pin = [$net getName] + [$first_net getName] [$second_net getName]" $roles
 }
 
-proc copy {source} {
+proc copy {source {at {}}} {
   set net [source_net $source]
   set drivers [net_drivers $net]
   if {[llength $drivers] != 1} {
     error "$source: net [$net getName] has [llength $drivers] drivers"
   }
-  lassign [centroid $drivers] x y
+  if {[llength $at]} {
+    lassign $at x y
+    set x [expr {int($x * $::units)}]
+    set y [expr {int($y * $::units)}]
+  } else {
+    lassign [centroid $drivers] x y
+  }
   lassign [nearest_spare buf $x $y] spare distance
   lappend ::touched $net
   $spare setDoNotTouch 0
@@ -324,7 +331,8 @@ proc copy {source} {
   set out [new_net]
   [$spare findITerm X] connect $out
   $spare setDoNotTouch 1
-  lappend ::report_lines "copy [$net getName] -> [$spare getName] ([format %.1f $distance] um from the driver) -> [$out getName]"
+  set reach [expr {max(0.0, [lindex [lsort -real [lmap term $drivers {pin_distance $spare $term}]] end])}]
+  lappend ::report_lines "copy [$net getName] -> [$spare getName] ([format %.1f $reach] um from the driver) -> [$out getName]"
   puts [lindex $::report_lines end]
   return [$out getName]
 }

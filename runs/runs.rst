@@ -186,3 +186,12 @@ One row per run that reached a stage. ``signoff.csv`` holds the figures of r18 (
      - 0 router markers, DRC clean (main rules), LVS clean
      - 1.264
      - r19_metal_only_eco.rst
+   * - r20
+     - release 1.0 rebuilt on a new machine (SIGNOFF PASS, every recorded figure equal), and revision 1.1 through spare cells on its final database: the patch derived and timed before routing; the routed trials stopped in the stage on nets over the antenna ratio
+     - +0.066
+     - 0
+     - +0.012
+     - 0
+     - release 1.0: 0 router markers, DRC clean (main rules), LVS clean
+     - 1.264
+     - r20_revision_1_1.rst

@@ -15,10 +15,12 @@ Release 1.0 adds to run r14 (commit bccf4a9):
 
 After the release, with the flow's stages unchanged: `make ci` runs its steps in three lanes side by side (commit 9451c47), and `flow/spare_eco.tcl` makes a metal-only change through the spares (`make spare-eco`, commit 499ca70). Run r19 patched r17's final database with a trial that keeps the function (five spares on two output ports and one register output, no cell added, moved or resized, ten nets rerouted) and gave SIGNOFF PASS (`runs/r19_metal_only_eco.rst`). CI (`make ci`) passed 9 of 9 steps on a clean clone of 6484906 in 940 s (four threads, with nothing else running; 1,152 s on 3cb4f95 beside the release run's sign-off).
 
+**Revision 1.1 is in progress** (`eco/`, run r20, `runs/r20_revision_1_1.rst`): ID 0x7D0C0101 and the packet's uplink count in H2[31:29], made as a metal-only change of release 1.0's final database, with its own sign-off configuration `signoff/tumen_dc_eco1.toml` (the locked `signoff/tumen_dc_eco1.limits.toml`, equivalence against the patched RTL's synthesis, the layout frozen but for metal, and goals of no cell added, removed, moved or resized). Landed: the patches to the RTL, model, bench and interface document, applied to a copy by `make eco1-src`; the revision's bench passes on the patched RTL and fails on release 1.0's on H2[31:29] and ID (both in CI); the spare-cell patch `eco/spares.tcl` (seven terms on spare a21o and mux2 cells, four spare buffer copies), derived with `eco/compare.py` and equal to the patched synthesis on every register over random vectors; its pre-route timing (+0.903 ns on the terms' paths at the fitted RC, the whole block unchanged at +0.066 ns). On the same build, release 1.0 rebuilt on a new machine gave SIGNOFF PASS with every recorded figure unchanged. Open: no routed trial has yet passed the stage, which fails on a net over the antenna ratio (the uplink_count bits run about 1 mm to the terms, and each routed net broke the Metal4 ratio by 0.2% to 4.5%), so the revision's routed timing, sign-off, own checks and clean-checkout `make signoff` have not run, and release 1.1 is not named. The figures in this section come from commit 102f676 and later on the r20 build.
+
 Open:
-- A metal-only patch with a spare flip-flop, and one that changes the function, have not been tried.
+- A metal-only patch with a spare flip-flop has not been tried; the functional one (revision 1.1) has not yet routed clean.
 - DRC's extra rules and density are not run at this size, and the SRAMs are seen through their abstract only (`doc/integration.rst`, Not run or estimated).
-- The two survivors of sign-off's mutant draw (one in the link clock controller's shift mux, which the controller-pulse check catches by hand on the netlist, and one in a FIFO's read-side hold) and the other weaknesses listed in `doc/design_review.rst`.
+- The survivor of sign-off's mutant draw in a FIFO's read-side hold, which no port can show (argued in full in `doc/design_review.rst`), and the other weaknesses listed there. Survivor 9 (the link clock controller's shift select) is now caught at the ports by the capture run (30 of 30 over all modules on the r20 build).
 
 Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.6% of lines and 96.4% of branches, 29 of 30 mutants caught over all modules and 19 of 20 in control logic); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; every triplicated group at least 10 um apart; the spare clusters; the own simulations and the hand-off views (all on r18); a metal-only change through the spares (r19).
 
@@ -58,16 +60,19 @@ The tools are the ones installed on the project's machines: Yosys (with `read_sl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the descriptor and FIFO upset benches (the FIFO bench also on a twin without the vote, where it must fail), the flow through global placement and stitching with its checks, `signoff run --early` on the stitched database, the spare stage and detailed placement, the floorplan and scan check (also on a damaged copy and on copies below and above the utilization bounds, where it must fail), and the four-state, clock-controller and scan shift simulations (each also on a damaged input); the steps run in three lanes side by side, each step's output printed whole with its time, and the last line counts the steps passed and failed |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, revision 1.1's patches applied and its bench run (and failing on release 1.0's RTL), the descriptor and FIFO upset benches (the FIFO bench also on a twin without the vote, where it must fail), the flow through global placement and stitching with its checks, `signoff run --early` on the stitched database, the spare stage and detailed placement, the floorplan and scan check (also on a damaged copy and on copies below and above the utilization bounds, where it must fail), and the four-state, clock-controller and scan shift simulations (each also on a damaged input); the steps run in three lanes side by side, each step's output printed whole with its time, and the last line counts the steps passed and failed |
 | `make place` | synthesis, floorplan, macros, pins, scan, power grid, placement, chains, spare cells, detailed placement, reports |
 | `make cts clocks` | clock tree with repair, and the insertion and skew report |
 | `make route gds views` | routing, the ECO on the routed database (two rounds, a last-fixes stage and shift-mode hold), fill, GDS and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, a stand-alone SDC for each mode) |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks: floorplan and utilization (with its twins below and above the bounds), insertion delay and skew, four-state, clock-controller pulses, scan shift on the final netlist, and the hand-off SDCs read alone in `sta` (with a copy that still sources the sign-off helper, which must fail) |
+| `make signoff` | everything from a clean checkout to GDS for release 1.0 and revision 1.1, then `signoff run` on each and the project's own checks on each database: floorplan and utilization (with its twins below and above the bounds), insertion delay and skew, four-state, clock-controller pulses, scan shift on the final netlist, and the hand-off SDCs read alone in `sta` (with a copy that still sources the sign-off helper, which must fail) |
 | `make check-scan`, `check-occ`, `check-four-state` | the own simulations alone, and with `-damaged` their failing twins |
 | `make test-fifo`, `test-fifo-damaged` | the FIFO unit bench with single upsets, and its twin that must fail |
 | `make check-handoff`, `check-handoff-damaged` | the hand-off SDCs read alone, and the copy that must fail |
 | `make spare-eco`, `spare-eco-signoff` | a metal-only change through the spare cells on the final database (`flow/spare_eco.tcl`, the patch in `SPARE_ECO_PATCH`, by default the trial in `tests/cases/spare_eco_patch.tcl`), into `build/spare_eco`; then its GDS and `signoff run` on it |
 | `make spare-eco-damaged` | the same stage on a patch that adds a cell and on one that moves a spare by a site, where it must stop |
+| `make eco1-src`, `eco1-bench`, `eco1-bench-release10` | revision 1.1: the `eco/` patches applied to a copy in `build/eco1/src` (stops if one no longer applies), the revision's bench on the patched RTL, and the same bench on release 1.0's RTL, where it must fail on H2[31:29] and ID |
+| `make eco1-synth`, `eco1-timing-before`, `eco1`, `eco1-views`, `eco1-timing-after` | the patched RTL's synthesis (the reference for equivalence), the terms' timing on release 1.0's database before routing, the spare-cell patch `eco/spares.tcl` routed on release 1.0's final database into `build/eco1/flow`, the revision's hand-off views, and the terms' timing at its extraction |
+| `make signoff-run`, `checks-release10`, `signoff-run-eco1`, `checks-eco1` | each half of `make signoff` alone; `make signoff` runs release 1.0's sign-off beside the revision's stages, then the revision's sign-off beside the own checks of both databases |
 
 `THREADS` (default 8) pins the thread count of every tool run. `build/` holds every output and is not committed. `FLOW_DIR` selects the build folder of the flow, and `signoff run ... -D flow=FOLDER` judges it.
 
