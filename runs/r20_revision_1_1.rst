@@ -50,49 +50,46 @@ Trials
      - 0 router markers, 2 nets over the antenna ratio (200.4 and 208.9 at two existing gates of those nets, which the stage routes again whole)
      - each count bit through a spare buffer about halfway (``copy`` with a place), cutting the wire in two
    * - routed, count bits through halfway spare buffers
-     - RESULT_PENDING
-     -
+     - 0 router markers, 2 nets over the antenna ratio (the halfway buffers' outputs, 207.3 at a spare a21o input)
+     - jumpers again, but only on the nets that the routed wires show over the ratio, after the detailed route (``flow/spare_eco.tcl``); not yet run to its end in this record
 
 Each routed trial took about 1,100 s on four threads (incremental global route, the detailed router's pin access over the whole block, and its passes), and each stopped in the stage itself, which fails on a router marker or a net over the antenna ratio. No cell was added, removed, moved or resized in any trial.
 
 Before routing
 --------------
 
-``make eco1-timing-before``: release 1.0's database, its extraction on every net the patch leaves alone, placement estimates at 1, 2 and 4 times the fitted wire RC on the 26 to 34 nets it touches. Slowest path through each kind of cut, func mode (capture reads the same):
+``make eco1-timing-before`` on the patch of the last two trials: release 1.0's database, its extraction on every net the patch leaves alone (21 of the 32 nets it touches are taken out), and placement estimates at 1, 2 and 4 times the flow's fitted wire RC on the touched nets. Worst slack in ns, func mode (capture reads the same at the slow corner, and shift more in setup):
 
 .. list-table::
    :header-rows: 1
 
    * - Paths
-     - released slack, slow
+     - released
      - x1
      - x2
      - x4
-     - released hold, fast
-     - hold x1
-   * - through the H2 terms (CRC input and bank 2 write data)
+   * - setup through the cut pins and the spares, slow
      - +1.192
-     - +0.903
+     - +0.906
      - -0.047
-     - about -2.1
-     - +0.503
-     - +0.458 or more
-   * - through the ID term (clk_cfg)
-     - +22.359
-     - +21.744
-     - +21.298
-     - +20.492
+     - -2.088
+   * - hold through them, fast
      - +0.293
      - +0.458
-   * - whole block
+     - +0.564
+     - +0.770
+   * - setup, whole block, slow
      - +0.066
      - +0.066
      - -0.201
-     -
+     - -2.088
+   * - hold, whole block, fast
+     - +0.012
+     - +0.012
      - +0.012
      - +0.012
 
-So the estimate of the touched wires may be about 1.8 times short before a term's path misses; the whole block's worst path stays where it was at the fitted RC.
+The slowest term path runs from the foreign reset synchronizer through accept and a bank 2 write-data term to the buffer's storage. The estimate of the touched wires may thus be about 1.8 times short before a term's path misses, and at the fitted RC the whole block's worst path stays where it was. The released hold figure through the cut pins is the ID term's path from cfg_rdata[0] back to itself, which the patch lengthens.
 
 Not done in this run
 --------------------
