@@ -10,15 +10,15 @@
 # accept runs through a chain of small buffers that is already close to its load limit, so
 # the terms take it from a spare buffer beside its driver, and the new branches, several
 # hundred um long, load only that buffer. The voted uplink_count bits come from voters about
-# 1 mm from the terms. Every net a term joins is routed again whole, and a millimetre of new
-# wire on one of them broke the Metal4 antenna ratio at a gate of that net (203 to 209
-# against 200) in three routed trials: with the voters' nets, with spare buffers beside the
-# voters, and with the buffers that carry the bits to the writer. Diodes would be new cells,
-# so each bit passes a spare buffer about halfway, which cuts the wire in two.
+# 1 mm from the terms. Every net a term joins is routed again whole, and the long new wire
+# broke the Metal4 antenna ratio (200.4 to 208.9 against 200) at a small gate of such a net
+# in every routed trial that took the bits through buffers or directly. Diodes would be new
+# cells, so each bit is taken through a spare multiplexer wired as a buffer beside the terms:
+# the long wire then ends on its S and A1 inputs, three times a buffer's gate area.
 set accept [copy _089527_/Y]
-set count0 [copy _091092_/X {1450 950}]
-set count1 [copy _008922_ {1450 950}]
-set count2 [copy _008940_ {1450 950}]
+set count0 [copy _091092_/X {1750 1000} mux]
+set count1 [copy _008922_ {1750 1000} mux]
+set count2 [copy _008940_ {1750 1000} mux]
 select _151985_/Y $accept $count1
 select _152896_/Y $accept $count2
 select _152017_/Y $accept $count0

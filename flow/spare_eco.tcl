@@ -43,16 +43,6 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental -congestion_report_file [congestion_report $eco_dir/congestion.rpt] -allow_congestion
 detailed_route -droute_end_iter 64 -output_drc $eco_dir/drc.rpt -verbose 1
-
-# A new branch of several hundred um can leave a spare input over the Metal4 antenna ratio.
-# Diodes would be new cells, so the repair only moves wire to another layer (jumpers), on
-# the nets that the routed wires show over the ratio, and routes them again.
-set round 0
-while {[check_antennas] && $round < 2} {
-  incr round
-  repair_antennas sg13g2_antennanp -jumper_only
-  detailed_route -droute_end_iter 64 -output_drc $eco_dir/drc.rpt -verbose 1
-}
 connect_supplies
 
 set file [open $eco_dir/drc.rpt]

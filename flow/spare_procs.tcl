@@ -23,11 +23,12 @@
 #   select DRIVER_PIN FIRST SECOND
 #     term, for a net that is 0 whenever FIRST is 1: the nearer of a spare AND-OR gate and
 #     a spare multiplexer (X = FIRST ? SECOND : old).
-#   copy SOURCE ?{X Y}?
-#     a spare buffer on the net of SOURCE (an instance/pin or a net name), beside its driver
-#     or nearest to the point X Y (um); returns the name of the buffer's new output net, for
-#     use as FIRST or SECOND of a term, so that long new branches load the buffer and not a
-#     critical net, or so that a long branch is cut in two.
+#   copy SOURCE ?{X Y}? ?ROLE?
+#     a spare buffer (ROLE buf) or a spare multiplexer wired as a buffer (ROLE mux) on the
+#     net of SOURCE (an instance/pin or a net name), beside its driver or nearest to the
+#     point X Y (um); returns the name of its new output net, for use as FIRST or SECOND of a
+#     term, so that long new branches load the copy and not a critical net, or end on a
+#     larger gate.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -305,7 +306,7 @@ proc term_load {load_pin first second {roles andor}} {
   place_term $net $first_net $second_net $last $anchors "term $load_pin = [$net getName] + [$first_net getName] [$second_net getName]" $roles
 }
 
-proc copy {source {at {}}} {
+proc copy {source {at {}} {role buf}} {
   set net [source_net $source]
   set drivers [net_drivers $net]
   if {[llength $drivers] != 1} {
@@ -318,16 +319,20 @@ proc copy {source {at {}}} {
   } else {
     lassign [centroid $drivers] x y
   }
-  lassign [nearest_spare buf $x $y] spare distance
+  lassign [nearest_spare $role $x $y] spare distance
   lappend ::touched $net
   $spare setDoNotTouch 0
-  set input [$spare findITerm A]
-  set tie [$input getNet]
-  if {$tie ne "NULL"} {
-    lappend ::touched $tie
+  # a multiplexer with S and A1 on the input and A0 held low passes its input, on three
+  # times the gate area of a buffer's input
+  foreach pin [dict get {buf {A} mux {S A1}} $role] {
+    set input [$spare findITerm $pin]
+    set tie [$input getNet]
+    if {$tie ne "NULL"} {
+      lappend ::touched $tie
+    }
+    $input disconnect
+    $input connect $net
   }
-  $input disconnect
-  $input connect $net
   set out [new_net]
   [$spare findITerm X] connect $out
   $spare setDoNotTouch 1

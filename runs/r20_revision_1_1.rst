@@ -51,14 +51,17 @@ Trials
      - each count bit through a spare buffer about halfway (``copy`` with a place), cutting the wire in two
    * - routed, count bits through halfway spare buffers
      - 0 router markers, 2 nets over the antenna ratio (the halfway buffers' outputs, 207.3 at a spare a21o input)
-     - jumpers again, but only on the nets that the routed wires show over the ratio, after the detailed route (``flow/spare_eco.tcl``); not yet run to its end in this record
+     - jumpers again, but only on the nets that the routed wires show over the ratio, after the detailed route
+   * - routed, with up to two rounds of jumpers after the detailed route
+     - 0 router markers; the same 2 nets over the ratio after each round (the global router placed its jumpers, the detailed router gave back the same Metal4 runs); stopped in the second round
+     - jumpers taken out again; each count bit through a spare mux2 wired as a buffer (S and A1 on the input, A0 held low) beside the terms, so that the long wire ends on three times a buffer's gate area (0.633 against 0.213 um2)
 
 Each routed trial took about 1,100 s on four threads (incremental global route, the detailed router's pin access over the whole block, and its passes), and each stopped in the stage itself, which fails on a router marker or a net over the antenna ratio. No cell was added, removed, moved or resized in any trial.
 
 Before routing
 --------------
 
-``make eco1-timing-before`` on the patch of the last two trials: release 1.0's database, its extraction on every net the patch leaves alone (21 of the 32 nets it touches are taken out), and placement estimates at 1, 2 and 4 times the flow's fitted wire RC on the touched nets. Worst slack in ns, func mode (capture reads the same at the slow corner, and shift more in setup):
+``make eco1-timing-before`` on the patch of the fifth and sixth trials: release 1.0's database, its extraction on every net the patch leaves alone (21 of the 32 nets it touches are taken out), and placement estimates at 1, 2 and 4 times the flow's fitted wire RC on the touched nets. Worst slack in ns, func mode (capture reads the same at the slow corner, and shift more in setup):
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +91,8 @@ Before routing
      - +0.012
      - +0.012
      - +0.012
+
+With the count bits through spare multiplexers beside the terms, the terms move to farther spares, and the one-session estimate reads +0.883 ns at the fitted RC and -0.309 ns at twice it, the whole block unchanged at +0.066 ns.
 
 The slowest term path runs from the foreign reset synchronizer through accept and a bank 2 write-data term to the buffer's storage. The estimate of the touched wires may thus be about 1.8 times short before a term's path misses, and at the fitted RC the whole block's worst path stays where it was. The released hold figure through the cut pins is the ID term's path from cfg_rdata[0] back to itself, which the patch lengthens.
 
