@@ -61,7 +61,7 @@ Each routed trial took about 1,100 s on four threads (incremental global route, 
 Before routing
 --------------
 
-``make eco1-timing-before`` on the patch of the fifth and sixth trials: release 1.0's database, its extraction on every net the patch leaves alone (21 of the 32 nets it touches are taken out), and placement estimates at 1, 2 and 4 times the flow's fitted wire RC on the touched nets. Worst slack in ns, func mode (capture reads the same at the slow corner, and shift more in setup):
+``make eco1-timing-before`` on the patch as committed (count bits through spare multiplexers): release 1.0's database, its extraction on every net the patch leaves alone (20 of the 31 nets it touches are taken out), and placement estimates at 1, 2 and 4 times the flow's fitted wire RC on the touched nets. Worst slack in ns, func mode (capture reads the same at the slow corner, and shift more in setup):
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +73,9 @@ Before routing
      - x4
    * - setup through the cut pins and the spares, slow
      - +1.192
-     - +0.906
-     - -0.047
-     - -2.088
+     - +0.883
+     - -0.309
+     - -3.899
    * - hold through them, fast
      - +0.293
      - +0.458
@@ -84,17 +84,15 @@ Before routing
    * - setup, whole block, slow
      - +0.066
      - +0.066
-     - -0.201
-     - -2.088
+     - -0.309
+     - -3.899
    * - hold, whole block, fast
      - +0.012
      - +0.012
      - +0.012
      - +0.012
 
-With the count bits through spare multiplexers beside the terms, the terms move to farther spares, and the one-session estimate reads +0.883 ns at the fitted RC and -0.309 ns at twice it, the whole block unchanged at +0.066 ns.
-
-The slowest term path runs from the foreign reset synchronizer through accept and a bank 2 write-data term to the buffer's storage. The estimate of the touched wires may thus be about 1.8 times short before a term's path misses, and at the fitted RC the whole block's worst path stays where it was. The released hold figure through the cut pins is the ID term's path from cfg_rdata[0] back to itself, which the patch lengthens.
+The slowest term paths run from the foreign reset synchronizer through accept and a bank 2 write-data or CRC-input term to the buffer's storage or the CRC register. The estimate of the touched wires may be about 1.7 times short before a term's path misses, and at the fitted RC the whole block's worst path stays where it was. With the count bits through spare buffers beside the voters or halfway (trials 1 and 5) the figures were +0.906, -0.047 and -2.088 ns: the multiplexers beside the terms take spares that the terms would otherwise use, so two terms move up to 290 um from their nets. The released hold figure through the cut pins is the ID term's path from cfg_rdata[0] back to itself, which the patch lengthens.
 
 Not done in this run
 --------------------
