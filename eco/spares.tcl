@@ -10,21 +10,19 @@
 # accept runs through a chain of small buffers that is already close to its load limit, so
 # the terms take it from a spare buffer beside its driver, and the new branches, several
 # hundred um long, load only that buffer. The voted uplink_count bits come from voters about
-# 1 mm from the terms. Every net a term joins is routed again whole, and the long new wire
-# broke the Metal4 antenna ratio (200.4 to 208.9 against 200) at a small gate of such a net
-# in every routed trial that took the bits through buffers or directly. Diodes would be new
-# cells, so each bit is taken through a spare multiplexer wired as a buffer beside the terms:
-# the long wire then ends on its S and A1 inputs, three times a buffer's gate area.
+# 1 mm from the terms. Every net a term joins is routed again whole, and in every routed
+# trial a new wire of 500 um or more that ended on a small spare input or on a small gate
+# of a rerouted net broke the Metal4 antenna ratio (200.4 to 212.6 against 200). Diodes
+# would be new cells, so each term takes its count bit through the multiplexer of its own
+# cluster wired as a buffer: the long wire ends on its S and A1 inputs, three times a
+# buffer's gate area, and the term's input lies beside it.
 set accept [copy _089527_/Y]
-set count0 [copy _091092_/X {1750 1000} mux]
-set count1 [copy _008922_ {1750 1000} mux]
-set count2 [copy _008940_ {1750 1000} mux]
-select _151985_/Y $accept $count1
-select _152896_/Y $accept $count2
-select _152017_/Y $accept $count0
-select _093839_/Y $accept $count0
-select _093615_/Y $accept $count2
-select _093747_/Y $accept $count1
+term_copied _151985_/Y $accept _008922_
+term_copied _152896_/Y $accept _008940_
+term_copied _152017_/Y $accept _091092_/X
+term_copied _093839_/Y $accept _091092_/X
+term_copied _093615_/Y $accept _008940_
+term_copied _093747_/Y $accept _008922_
 
 # ID[0] = 1: the next value of cfg_rdata[0] gains the decode of a read of address 0 in the
 # DECODE state, as two existing nets of the register port's read multiplexer

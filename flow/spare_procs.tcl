@@ -348,3 +348,35 @@ proc copy {source {at {}} {role buf}} {
 proc select {driver_pin first second} {
   term $driver_pin $first $second {andor mux}
 }
+
+# term with SECOND taken through the multiplexer of the same cluster, wired as a buffer (S
+# and A1 on SECOND's net, A0 held low), so that a long branch of SECOND ends on that gate
+# and the term's own input sits beside it
+proc term_copied {driver_pin first second} {
+  set driver [find_pin $driver_pin]
+  set net [$driver getNet]
+  lassign [centroid [$net getITerms]] x y
+  set best ""
+  foreach inst [$::block getInsts] {
+    if {![regexp {^spare_(\d+)_andor$} [$inst getName] -> cluster]} {
+      continue
+    }
+    set mux [$::block findInst spare_${cluster}_mux]
+    if {[info exists ::used([$inst getName])] || [info exists ::used(spare_${cluster}_mux)] ||
+        [[$inst findITerm X] getNet] ne "NULL" || [[$mux findITerm X] getNet] ne "NULL"} {
+      continue
+    }
+    lassign [centre [$inst getBBox]] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cluster
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no cluster with a free AND-OR gate and multiplexer"
+  }
+  lassign [centre [[$::block findInst spare_${best}_mux] getBBox]] mx my
+  set copied [copy $second [list [expr {$mx / double($::units)}] [expr {$my / double($::units)}]] mux]
+  term $driver_pin $first $copied
+}

@@ -55,13 +55,16 @@ Trials
    * - routed, with up to two rounds of jumpers after the detailed route
      - 0 router markers; the same 2 nets over the ratio after each round (the global router placed its jumpers, the detailed router gave back the same Metal4 runs); stopped in the second round
      - jumpers taken out again; each count bit through a spare mux2 wired as a buffer (S and A1 on the input, A0 held low) beside the terms, so that the long wire ends on three times a buffer's gate area (0.633 against 0.213 um2)
+   * - routed, count bits through three spare mux2 wired as buffers beside the terms
+     - 0 router markers, 2 nets over the antenna ratio: the multiplexers' inputs at the end of the long branches passed, but their outputs ran 450 to 660 um to small spare inputs (212.6 at an a21o input)
+     - each term takes its count bit through the mux2 of its own cluster (``term_copied``), so that every long branch ends on a multiplexer's S and A1 and each term's input lies beside it; the terms spread over six clusters, and the estimate reads +0.659 ns at the fitted RC and -0.760 ns at twice it
 
 Each routed trial took about 1,100 s on four threads (incremental global route, the detailed router's pin access over the whole block, and its passes), and each stopped in the stage itself, which fails on a router marker or a net over the antenna ratio. No cell was added, removed, moved or resized in any trial.
 
 Before routing
 --------------
 
-``make eco1-timing-before`` on the patch as committed (count bits through spare multiplexers): release 1.0's database, its extraction on every net the patch leaves alone (20 of the 31 nets it touches are taken out), and placement estimates at 1, 2 and 4 times the flow's fitted wire RC on the touched nets. Worst slack in ns, func mode (capture reads the same at the slow corner, and shift more in setup):
+``make eco1-timing-before`` on the patch of the seventh trial (count bits through three spare multiplexers): release 1.0's database, its extraction on every net the patch leaves alone (20 of the 31 nets it touches are taken out), and placement estimates at 1, 2 and 4 times the flow's fitted wire RC on the touched nets. Worst slack in ns, func mode (capture reads the same at the slow corner, and shift more in setup):
 
 .. list-table::
    :header-rows: 1
