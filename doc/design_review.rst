@@ -216,10 +216,10 @@ Revision 1.1 (ID 0x7D0C0101, H2[31:29] carrying the packet's uplink count) is ma
      - open: the routed trials of r20 had no router marker, and the frozen check has not run on a routed revision. The stage rerouted 26 to 32 nets per trial, the patched nets, the nets whose inputs were taken and the spares' tie nets
    * - The new wires' delay is only estimated before routing, so a patch that looks met may miss after routing.
      - make eco1-timing-before (released extraction on every untouched net, placement estimates at 1, 2 and 4 times the fitted RC on the touched nets) and make eco1-timing-after (the revision's own extraction)
-     - make eco1-timing-before in r20: the terms' slowest path keeps +0.883 ns at the fitted RC and -0.309 ns at twice it, so the estimate may be about 1.7 times short; the whole block stays at +0.066 ns. The routed figures are open
+     - make eco1-timing-before in r20: the terms' slowest path keeps +0.659 ns at the fitted RC and -0.760 ns at twice it, so the estimate may be about 1.5 times short; the whole block stays at +0.066 ns. The routed figures are open
    * - A CONTROL write that meets a packet's start may take effect from that packet or the next. The packet must be striped over exactly the count in its H2.
      - striping and one_uplink of the revision's bench: bursts of packets with uplink_count rewritten at random times; every packet's H2[31:29] checked against the uplinks that carry its H0 and the counts written
      - passes on the patched RTL in all twelve runs (striping: 5 packets met a write in flight; one_uplink: 5), and the same bench fails on release 1.0's RTL on H2[31:29] and ID (make eco1-bench-release10, in CI)
    * - A register in the patch would need three copies at least 10 um apart and a vote, a clock moved onto a spare flip-flop would change the frozen tree's sinks, and such a flip-flop would be off the scan chains.
      - the patch uses gates and buffers only; the frozen check keeps the clock tree's cells and sinks
-     - the patch uses gates and buffers only (7 terms, 4 buffer copies). The frozen check has not run on a routed revision
+     - the patch uses gates only (7 AND-OR terms, a spare buffer for accept and six spare multiplexers wired as buffers for the count bits). The frozen check has not run on a routed revision

@@ -52,7 +52,7 @@ if {$patch ne ""} {
     estimate_parasitics -placement
   }
   set file [open $patch]
-  set cuts [regexp -all -inline -line {^(?:term|term_load|select) (\S+)} [read $file]]
+  set cuts [regexp -all -inline -line {^(?:term|term_load|term_copied|select) (\S+)} [read $file]]
   close $file
   puts $report [format "worst  %-5s release setup %7.3f hold %7.3f (whole block)" $mode [sta::worst_slack -max] [sta::worst_slack -min]]
   foreach {line pin} $cuts {

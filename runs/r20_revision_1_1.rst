@@ -64,7 +64,7 @@ Each routed trial took about 1,100 s on four threads (incremental global route, 
 Before routing
 --------------
 
-``make eco1-timing-before`` on the patch of the seventh trial (count bits through three spare multiplexers): release 1.0's database, its extraction on every net the patch leaves alone (20 of the 31 nets it touches are taken out), and placement estimates at 1, 2 and 4 times the flow's fitted wire RC on the touched nets. Worst slack in ns, func mode (capture reads the same at the slow corner, and shift more in setup):
+``make eco1-timing-before`` on the patch as committed (each term with its count bit through the multiplexer of its own cluster): release 1.0's database, its extraction on every net the patch leaves alone (21 of the 35 nets it touches are taken out), and placement estimates at 1, 2 and 4 times the flow's fitted wire RC on the touched nets. Worst slack in ns, func mode (capture reads the same at the slow corner, and shift more in setup). The released figures through the H2 cut pins come from the run of the earlier patch with the same cut pins, since this run's report did not list ``term_copied`` cuts (``flow/spare_timing.tcl`` now does):
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +76,9 @@ Before routing
      - x4
    * - setup through the cut pins and the spares, slow
      - +1.192
-     - +0.883
-     - -0.309
-     - -3.899
+     - +0.659
+     - -0.760
+     - -4.777
    * - hold through them, fast
      - +0.293
      - +0.458
@@ -87,15 +87,15 @@ Before routing
    * - setup, whole block, slow
      - +0.066
      - +0.066
-     - -0.309
-     - -3.899
+     - -0.760
+     - -4.777
    * - hold, whole block, fast
      - +0.012
      - +0.012
      - +0.012
      - +0.012
 
-The slowest term paths run from the foreign reset synchronizer through accept and a bank 2 write-data or CRC-input term to the buffer's storage or the CRC register. The estimate of the touched wires may be about 1.7 times short before a term's path misses, and at the fitted RC the whole block's worst path stays where it was. With the count bits through spare buffers beside the voters or halfway (trials 1 and 5) the figures were +0.906, -0.047 and -2.088 ns: the multiplexers beside the terms take spares that the terms would otherwise use, so two terms move up to 290 um from their nets. The released hold figure through the cut pins is the ID term's path from cfg_rdata[0] back to itself, which the patch lengthens.
+The slowest term paths run from the foreign reset synchronizer through accept and a bank 2 write-data or CRC-input term to the buffer's storage or the CRC register. The estimate of the touched wires may be about 1.5 times short before a term's path misses, and at the fitted RC the whole block's worst path stays where it was. With the count bits through spare buffers (trials 1 and 5) the terms' figures were +0.906, -0.047 and -2.088 ns: the terms now spread over six clusters, up to 345 um from their nets, so that each sits beside its own multiplexer. The released hold figure through the cut pins is the ID term's path from cfg_rdata[0] back to itself, which the patch lengthens.
 
 Not done in this run
 --------------------
