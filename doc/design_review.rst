@@ -213,7 +213,7 @@ Revision 1.1 (ID 0x7D0C0101, H2[31:29] carrying the packet's uplink count) is ma
      - passes on the screen: release 1.0's final netlist with the patch applied in memory equals the patched synthesis on every register over 4,096 random vectors (run r20), where the two syntheses differ at 7 registers. Synthesis built H2 twice, so each H2 bit takes two terms, one for the CRC's registered input and one for bank 2's write data. Sign-off's equivalence on the routed revision has not run yet, since no routed trial has passed the stage
    * - The router moves wires beside the patched nets and may move clock trunks, so a metal-only change can shift the clock tree's latency and the neighbours' delays.
      - the frozen check (nets rerouted, clock tree cells and sinks), checks/clocks.tcl and sign-off's timing on the revision's database
-     - open: the routed trials of r20 had no router marker, and the frozen check has not run on a routed revision. The stage rerouted 26 to 32 nets per trial, the patched nets, the nets whose inputs were taken and the spares' tie nets
+     - open: the eight routed trials of r20 had no router marker, but each left two or three new branches over the Metal4 antenna ratio at small spare inputs, so the stage stopped and the frozen check has not run on a routed revision. The stage rerouted 26 to 35 nets per trial, the patched nets, the nets whose inputs were taken and the spares' tie nets
    * - The new wires' delay is only estimated before routing, so a patch that looks met may miss after routing.
      - make eco1-timing-before (released extraction on every untouched net, placement estimates at 1, 2 and 4 times the fitted RC on the touched nets) and make eco1-timing-after (the revision's own extraction)
      - make eco1-timing-before in r20: the terms' slowest path keeps +0.659 ns at the fitted RC and -0.760 ns at twice it, so the estimate may be about 1.5 times short; the whole block stays at +0.066 ns. The routed figures are open

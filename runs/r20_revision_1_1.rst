@@ -58,6 +58,9 @@ Trials
    * - routed, count bits through three spare mux2 wired as buffers beside the terms
      - 0 router markers, 2 nets over the antenna ratio: the multiplexers' inputs at the end of the long branches passed, but their outputs ran 450 to 660 um to small spare inputs (212.6 at an a21o input)
      - each term takes its count bit through the mux2 of its own cluster (``term_copied``), so that every long branch ends on a multiplexer's S and A1 and each term's input lies beside it; the terms spread over six clusters, and the estimate reads +0.659 ns at the fitted RC and -0.760 ns at twice it
+   * - routed, each term with the mux2 of its own cluster
+     - 0 router markers, 2 nets over the antenna ratio: the count bits passed, but the two terms that had moved 340 um from their nets now broke the ratio on their own inputs (233.8 on B1 of spare_47_andor, from the old driver; and the accept copy at A1 of spare_44 and spare_47)
+     - none within this run
 
 Each routed trial took about 1,100 s on four threads (incremental global route, the detailed router's pin access over the whole block, and its passes), and each stopped in the stage itself, which fails on a router marker or a net over the antenna ratio. No cell was added, removed, moved or resized in any trial.
 
@@ -96,6 +99,11 @@ Before routing
      - +0.012
 
 The slowest term paths run from the foreign reset synchronizer through accept and a bank 2 write-data or CRC-input term to the buffer's storage or the CRC register. The estimate of the touched wires may be about 1.5 times short before a term's path misses, and at the fitted RC the whole block's worst path stays where it was. With the count bits through spare buffers (trials 1 and 5) the terms' figures were +0.906, -0.047 and -2.088 ns: the terms now spread over six clusters, up to 345 um from their nets, so that each sits beside its own multiplexer. The released hold figure through the cut pins is the ID term's path from cfg_rdata[0] back to itself, which the patch lengthens.
+
+Cause and next step
+-------------------
+
+Every routed trial had 0 router markers and two or three nets over the Metal4 cumulative antenna ratio (200.4 to 233.8 against 200). In each, the offending net was a new or rerouted wire of about 350 um or more that ended on a small gate (0.21 to 0.23 um2) with no diffusion near it: the router takes such a branch up to Metal4 and back through Metal5, so that about 200 um of Metal4 hangs on the gate alone. Moving the count bits removed their misses but pushed two terms 340 um from their nets, which then missed in the same way. The spare grid (clusters about 220 um apart, one a21o and one mux2 each) leaves seven terms and their copies no closer. Jumpers from the global router did not help: before the detailed route they caused 2,243 router violations and DRT-1231, and after it the detailed router gave back the same Metal4 runs. The next step is to route only the patch's nets in a scratch session from the DEF, with every other net held as special wiring and the patch's nets kept to Metal2 and Metal3, and splice their wiring back, which keeps Metal4 off the new branches.
 
 Not done in this run
 --------------------

@@ -15,7 +15,7 @@ Release 1.0 adds to run r14 (commit bccf4a9):
 
 After the release, with the flow's stages unchanged: `make ci` runs its steps in three lanes side by side (commit 9451c47), and `flow/spare_eco.tcl` makes a metal-only change through the spares (`make spare-eco`, commit 499ca70). Run r19 patched r17's final database with a trial that keeps the function (five spares on two output ports and one register output, no cell added, moved or resized, ten nets rerouted) and gave SIGNOFF PASS (`runs/r19_metal_only_eco.rst`). CI (`make ci`) passed 9 of 9 steps on a clean clone of 6484906 in 940 s (four threads, with nothing else running; 1,152 s on 3cb4f95 beside the release run's sign-off).
 
-**Revision 1.1 is in progress** (`eco/`, run r20, `runs/r20_revision_1_1.rst`): ID 0x7D0C0101 and the packet's uplink count in H2[31:29], made as a metal-only change of release 1.0's final database, with its own sign-off configuration `signoff/tumen_dc_eco1.toml` (the locked `signoff/tumen_dc_eco1.limits.toml`, equivalence against the patched RTL's synthesis, the layout frozen but for metal, and goals of no cell added, removed, moved or resized). Landed: the patches to the RTL, model, bench and interface document, applied to a copy by `make eco1-src`; the revision's bench passes on the patched RTL and fails on release 1.0's on H2[31:29] and ID (both in CI); the spare-cell patch `eco/spares.tcl` (seven terms on spare a21o cells, accept through a spare buffer and each term's count bit through a spare mux2 of its own cluster), derived with `eco/compare.py` and equal to the patched synthesis on every register over random vectors; its pre-route timing (+0.659 ns on the terms' paths at the fitted RC, -0.760 ns at twice it, the whole block unchanged at +0.066 ns at the fitted RC). On the same build, release 1.0 rebuilt on a new machine gave SIGNOFF PASS with every recorded figure unchanged. Open: none of seven routed trials has passed the stage, which fails on a net over the antenna ratio (the uplink_count bits run about 1 mm to the terms, and two or three routed nets broke the Metal4 ratio by 0.2% to 4.5% in each trial; jumpers before the detailed route made it fail with 2,243 router violations, and jumpers after it left the same two nets), so the revision's routed timing, sign-off, own checks and clean-checkout `make signoff` have not run, and release 1.1 is not named. The figures in this section come from commit 102f676 and later on the r20 build.
+**Revision 1.1 is in progress** (`eco/`, run r20, `runs/r20_revision_1_1.rst`): ID 0x7D0C0101 and the packet's uplink count in H2[31:29], made as a metal-only change of release 1.0's final database, with its own sign-off configuration `signoff/tumen_dc_eco1.toml` (the locked `signoff/tumen_dc_eco1.limits.toml`, equivalence against the patched RTL's synthesis, the layout frozen but for metal, and goals of no cell added, removed, moved or resized). Landed: the patches to the RTL, model, bench and interface document, applied to a copy by `make eco1-src`; the revision's bench passes on the patched RTL and fails on release 1.0's on H2[31:29] and ID (both in CI); the spare-cell patch `eco/spares.tcl` (seven terms on spare a21o cells, accept through a spare buffer and each term's count bit through a spare mux2 of its own cluster), derived with `eco/compare.py` and equal to the patched synthesis on every register over random vectors; its pre-route timing (+0.659 ns on the terms' paths at the fitted RC, -0.760 ns at twice it, the whole block unchanged at +0.066 ns at the fitted RC). On the same build, release 1.0 rebuilt on a new machine gave SIGNOFF PASS with every recorded figure unchanged. Open: none of eight routed trials has passed the stage, which fails on a net over the antenna ratio (each trial had 0 router markers, but two or three new branches of 350 um or more that end on a small spare input broke the Metal4 ratio by 0.2% to 17%; the uplink_count bits run about 1 mm to the terms; jumpers before the detailed route made it fail with 2,243 router violations, and jumpers after it left the same two nets), so the revision's routed timing, sign-off, own checks and clean-checkout `make signoff` have not run, and release 1.1 is not named. The figures in this section come from commit 102f676 and later on the r20 build.
 
 Open:
 - A metal-only patch with a spare flip-flop has not been tried; the functional one (revision 1.1) has not yet routed clean.
