@@ -239,7 +239,7 @@ test-descriptors:
 # chains, the placement checks; and beside them early sign-off and the simulations. Each
 # step's output is printed whole when it ends, and a step runs its own parts one at a
 # time. A step without a result counts as failed.
-CI_STEPS := function revision descriptors fifo flow early floorplan damaged simulation simulation-damaged
+CI_STEPS := function descriptors fifo flow early floorplan damaged simulation simulation-damaged
 CI_DIR := build/ci/steps
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
@@ -261,8 +261,7 @@ $(CI_STEPS:%=ci-run-%): ci-run-%:
 	echo $$result > $(CI_DIR)/$*.result
 
 # lane order
-ci-run-revision: | ci-run-function
-ci-run-descriptors: | ci-run-revision
+ci-run-descriptors: | ci-run-function
 ci-run-fifo: | ci-run-descriptors
 ci-run-early ci-run-floorplan: | ci-run-flow
 ci-run-damaged: | ci-run-floorplan
@@ -272,12 +271,6 @@ ci-run-simulation-damaged: | ci-run-simulation
 .PHONY: $(CI_STEPS:%=ci-%)
 ci-function:
 	signoff run signoff/tumen_dc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
-# revision 1.1: the eco/ patches applied to a copy, its bench on the patched RTL, and the
-# same bench failing on release 1.0's RTL
-ci-revision:
-	$(MAKE) --no-print-directory eco1-src
-	$(MAKE) --no-print-directory eco1-bench
-	$(MAKE) --no-print-directory eco1-bench-release10
 ci-descriptors: test-descriptors
 ci-fifo: test-fifo test-fifo-damaged
 ci-flow: flow-ci
@@ -304,5 +297,3 @@ include tests/fifo.mk
 # routing, GDS, hand-off views and sign-off
 include flow/route.mk
 
-# revision 1.1, a metal-only change of release 1.0
-include eco/eco.mk

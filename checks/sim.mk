@@ -50,15 +50,15 @@ check-occ-damaged:
 	  tclsh checks/occ_pulses.tcl -damage $(SIM_DIR)/occ_damaged $(OCC_NETLIST))
 
 # no unknown output after reset, RTL in Icarus, and ID as FOUR_STATE_ID
-FOUR_STATE_ID ?= 7D0C0100
+FOUR_STATE_ID ?= 7D0C0101
 check-four-state:
 	$(call need_tclsh,four-state)
 	@tclsh checks/four_state.tcl -id $(FOUR_STATE_ID) $(SIM_DIR)/four_state $(SIM_DESIGN_FILES)
 
-# release 1.0's ID read against revision 1.1's
+# ID read against release 1.0's
 check-four-state-id-damaged:
 	$(call expect_failure,four-state id damaged,four_state_id_damaged,^FAIL four-state: ID reads differ,\
-	  tclsh checks/four_state.tcl -id 7D0C0101 $(SIM_DIR)/four_state_id_damaged $(SIM_DESIGN_FILES))
+	  tclsh checks/four_state.tcl -id 7D0C0100 $(SIM_DIR)/four_state_id_damaged $(SIM_DESIGN_FILES))
 
 check-four-state-damaged:
 	$(call expect_failure,four-state damaged,four_state_damaged,^  cfg_ack +unknown,\

@@ -156,30 +156,19 @@ $(VIEWS_DIR)/sdc/%.sdc: $(STAMPS)/handoff_sdc_%
 	  || { tail -20 $(LOGS)/handoff_sdc_$*.log; exit 1; }
 	@grep "^sign-off SDC" $(LOGS)/handoff_sdc_$*.log
 
-# Sign-off of release 1.0's final database and of revision 1.1's (eco/eco.mk), and the
-# project's own checks on each. Release 1.0's sign-off runs beside the revision's stages,
-# which start from the same final database; the revision's sign-off then runs beside the
-# own checks. The two sign-off runs do not overlap, since each rewrites runs/signoff.csv
-# with SIGNOFF_FLAGS=--record. Every check runs even when one fails.
+# Sign-off of the final database beside the project's own checks on it. Every check runs
+# even when one fails.
 SIGNOFF_LOGS := build/signoff_logs
-ECO1_BUILD_THREADS := 4
-.PHONY: signoff signoff-run checks-release10
+.PHONY: signoff signoff-run checks-final
 signoff: $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.gds $(FLOW_DIR)/synth/tumen_dc.v \
   $(CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef) $(VIEWS_DIR)/tumen_dc.v
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	echo "sign-off of release 1.0 beside the stages of revision 1.1, logs in $(SIGNOFF_LOGS)"; \
-	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOGS)/signoff_release10.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory -j3 eco1-build THREADS=$(ECO1_BUILD_THREADS) > $(SIGNOFF_LOGS)/eco1_build.log 2>&1 & build=$$!; \
-	wait $$release || status=1; cat $(SIGNOFF_LOGS)/signoff_release10.log; \
-	wait $$build || status=1; cat $(SIGNOFF_LOGS)/eco1_build.log; \
-	echo "sign-off of revision 1.1 beside the own checks of both"; \
-	$(MAKE) --no-print-directory signoff-run-eco1 > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & revision=$$!; \
-	$(MAKE) --no-print-directory checks-release10 > $(SIGNOFF_LOGS)/checks_release10.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory checks-eco1 > $(SIGNOFF_LOGS)/checks_eco1.log 2>&1 & checks=$$!; \
-	wait $$release || status=1; echo "== own checks, release 1.0"; cat $(SIGNOFF_LOGS)/checks_release10.log; \
-	wait $$checks || status=1; echo "== own checks, revision 1.1"; cat $(SIGNOFF_LOGS)/checks_eco1.log; \
-	wait $$revision || status=1; cat $(SIGNOFF_LOGS)/signoff_eco1.log; \
+	echo "sign-off beside the own checks, logs in $(SIGNOFF_LOGS)"; \
+	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOGS)/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory checks-final > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
+	wait $$checks || status=1; echo "== own checks"; cat $(SIGNOFF_LOGS)/checks.log; \
+	wait $$run || status=1; cat $(SIGNOFF_LOGS)/signoff.log; \
 	exit $$status
 
 signoff-run: $(FINAL_DIR)/tumen_dc.odb $(FINAL_DIR)/tumen_dc.gds $(FLOW_DIR)/synth/tumen_dc.v \
@@ -211,7 +200,7 @@ define own_checks
 	exit $$status
 endef
 
-checks-release10: $(FINAL_DIR)/tumen_dc.odb $(CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef) $(VIEWS_DIR)/tumen_dc.v
+checks-final: $(FINAL_DIR)/tumen_dc.odb $(CORNERS:%=$(VIEWS_DIR)/tumen_dc_%.spef) $(VIEWS_DIR)/tumen_dc.v
 	$(call own_checks,$(FINAL_DIR)/tumen_dc.odb,$(VIEWS_DIR),$(LOGS),build/checks,four-state occ scan handoff handoff-damaged,)
 
 # Metal-only ECO through the spare cells (flow/spare_eco.tcl) on the final database, its

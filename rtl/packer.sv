@@ -114,7 +114,8 @@ module packer
   // header words, formed as the descriptor is popped
   assign headers[0] = {PACKET_MARKER, desc.event_number, desc.count, desc.truncated, desc.mismatch, 2'b00};
   assign headers[1] = {desc.bunch, desc.absent, desc.crc_error, lost_events};
-  assign headers[2] = {3'b000, occupancy, control.number};
+  // H2[31:29]: the uplink count that the writer takes for this packet at the same edge
+  assign headers[2] = {uplink_count, occupancy, control.number};
 
   // read issue
   packer_issue #(.BUFFER_WORDS(BUFFER_WORDS)) u_issue (

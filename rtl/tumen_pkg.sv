@@ -42,7 +42,7 @@ package tumen_pkg;
   localparam logic [2:0] UPLINK_COUNT_RESET = 3'd6;
   localparam logic [3:0] WINDOW_RESET = 4'd12;
   localparam logic [3:0] WINDOW_MAX = 4'd12;
-  localparam logic [31:0] ID_VALUE = 32'h7D0C_0100;
+  localparam logic [31:0] ID_VALUE = 32'h7D0C_0101;
 
   // ingest fifo word kinds
   localparam logic [1:0] KIND_CHANNEL = 2'b00;
