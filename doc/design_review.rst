@@ -114,7 +114,7 @@ Each finding names the testbench run (a +test= value) or flow run that will cove
    * - N1
      - A link that misses the alignment window is marked absent, but its late header and packet still arrive. Dropping words only up to the next header takes that late header as the start of the next event and puts the packet into it.
      - serious
-     - The FIFO of an absent link is drained, its late header and packet included, up to a header with another event number.
+     - The FIFO of an absent link is drained, its late header and packet included, up to a header with an event number later than that of the last event whose window has closed.
      - skew, with skew beyond the window
      - passes
    * - N2

@@ -321,7 +321,7 @@ Each reset can be applied alone while the other domains run, with the pulse widt
      - up_data is zero. link_data and fc_* are ignored. The core domain closes its open event as truncated with every enabled link absent, and its open packet. The link counters read zero once released.
      - Each link hunts for its word boundary again, and each ingest FIFO accepts nothing until the next header. The event counter restarts, so the chip must send fc_ecr before the next fc_l1a.
    * - rst_core_n
-     - The uplinks send idle words. The ingest FIFOs, the L1A queue and the uplink FIFOs are cleared on both sides, so link data and L1As that arrive meanwhile are dropped. Register accesses to the core bank are answered with cfg_err.
+     - The uplinks send idle words. The ingest FIFOs, the L1A queue and the uplink FIFOs are cleared on both sides, so link data and L1As that arrive meanwhile are dropped, and those L1As are counted in L1A_LOST. Register accesses to the core bank are answered with cfg_err.
      - The packet sequence number starts at 0, and the uplinks start at the next packet. Thresholds are held in the SRAM and survive the reset.
    * - rst_cfg_n
      - No cfg_ack is given. The link and core domains run on.

@@ -183,18 +183,18 @@ The fast-command strobes are sampled on clk_link. Each is a one-cycle pulse. The
    * - fc_l1a
      - pushes (event counter, bunch counter) into the L1A queue, then event counter plus 1
 
-When several strobes are set in one cycle they act in the order fc_ocr, fc_bcr, fc_ecr, fc_l1a, so an L1A with an ECR carries event number 0. The L1A queue holds nine entries: eight in its FIFO and one in the FIFO's output register. An L1A that finds it full is lost and counted in L1A_LOST. The event number is 12 bits and the orbit number 16 bits, both wrapping.
+When several strobes are set in one cycle they act in the order fc_ocr, fc_bcr, fc_ecr, fc_l1a, so an L1A with an ECR carries event number 0. An L1A carries the bunch counter as it stands before the advance of its own cycle. The L1A queue holds nine entries: eight in its FIFO and one in the FIFO's output register. An L1A that finds it full is lost and counted in L1A_LOST. The event number is 12 bits and the orbit number 16 bits, both wrapping.
 
 Event building
 --------------
 
-An event starts when the first enabled link shows a header at the head of its FIFO. Its event number and bunch number are that header's. When several headers appear in the same cycle, the lowest link number gives them. Every other enabled link is present if its header shows the same event number and appears within the alignment window, which is WINDOW core cycles from the first header. The window closes early when every enabled link has shown its header.
+An event starts when the first enabled link shows a header at the head of its FIFO. Its event number and bunch number are that header's. When several headers appear in the same cycle, the lowest link number gives them. Every other enabled link is present if its header shows the same event number and appears within the alignment window, which takes a header that reaches the head of its FIFO less than WINDOW core cycles after the first header. Seen at the pins, the edge moves by about one core cycle with the FIFO pointer synchronizer. The window closes early when every enabled link has shown its header.
 
-An enabled link that misses the window, or whose header carries another event number, is absent. Its bit is set in the packet's absent mask and its positions give no records. A header that shows another event number within the window is drained together with its packet. The FIFO of a link that shows no header within the window is drained, its late header and packet included, until a header with a later event number reaches its head. That header then takes part in the next event. Event numbers are compared modulo 4,096, and a number is later when it lies 1 to 2,047 ahead. A disabled link gives no records, is never marked absent and its FIFO is drained continuously.
+An enabled link that misses the window, or whose header carries another event number, is absent. Its bit is set in the packet's absent mask and its positions give no records. A header that shows another event number within the window is drained together with its packet. The FIFO of a link that shows no header within the window is drained, its late header and packet included, until a header with an event number later than that of the last event whose window has closed reaches its head. That header then takes part in the next event. A link absent from the last event before an ECR is therefore also absent from the first event after it, unless that event's number is later. Event numbers are compared modulo 4,096, and a number is later when it lies 1 to 2,047 ahead. A disabled link gives no records, is never marked absent and its FIFO is drained continuously.
 
 Channel words are issued by issue position. Word k of link j has position q = 6k + j, so the positions of one event run from 0 to 239. A group of LANES consecutive positions (three) is issued only when all of its words are present, so a six-link event takes 240 / LANES = 80 issue cycles. The positions of absent or disabled links are issued as empty lanes. The trailer of each present link is taken after its last channel word, and a CRC error sets the link's bit in the packet's CRC error mask.
 
-The event is paired with the L1A queue by event number, as it starts, from the entries then in the queue. Entries older than the event number are discarded. An entry with the same number is taken and gives the check of the bunch number. If no entry has the event number, or the bunch numbers differ, the event is marked mismatched and counted in MISMATCH. No entry newer than the event is taken.
+The event is paired with the L1A queue by event number, as it starts, from the entries then in the queue. Entries older than the event number are discarded. An entry with the same number is taken and gives the check of the bunch number. If no entry has the event number, or the bunch numbers differ, the event is marked mismatched and counted in MISMATCH. No entry newer than the event is taken. The queue is read from its head: older entries are discarded and pairing stops at the first entry that is not older. An entry newer than the event at the head, such as one left by an L1A whose data never came before an ECR, leaves the following events mismatched until their numbers reach it.
 
 Zero suppression
 ~~~~~~~~~~~~~~~~
@@ -267,7 +267,7 @@ Each event gives one packet of three header words, the packed records and a trai
      - [31:0]
      - CRC-32/MPEG-2 of H0, H1, H2 and the data words
 
-A packet of n records has ceil(26 n / 32) data words. The sequence number counts packets from 0 after a core reset. Occupancy is the number of records in the buffer plus the channel words in the core pipeline between the ingest FIFOs and the buffer.
+A packet of n records has ceil(26 n / 32) data words. The sequence number counts packets from 0 after a core reset. A packet lost from the uplink FIFOs to rst_link_n leaves a gap in the sequence numbers, and the open packet that the reset closes takes no number. Occupancy is the number of records in the buffer plus the channel words in the core pipeline between the ingest FIFOs and the buffer.
 
 Striping
 ~~~~~~~~
@@ -346,7 +346,7 @@ Register map
      - clk_link
      - RO
      - 0
-     - [15:0] L1As lost to a full queue
+     - [15:0] L1As lost to a full queue or dropped while clk_core is in reset
    * - 0x1014
      - LINK_VOTER
      - clk_link
@@ -468,7 +468,7 @@ Register map
      - none
      - [15:0] threshold of issue position q (0 to 255)
 
-Counters saturate at their largest value and are cleared only by the reset of their domain. ZS_CYCLES counts, for the last event that was issued, the cycles between its first and last group issue in which the builder was not waiting on an ingest FIFO: issue cycles plus cycles in which a complete group was held back. A six-link event therefore reads 80 when nothing holds the lanes back. The voter registers count the cycles in which any triplicated register of the domain had copies that disagreed. Positions 240 to 255 have thresholds that no event uses.
+Counters saturate at their largest value and are cleared only by the reset of their domain. ZS_CYCLES counts, for the last event that was issued, the cycles between its first and last group issue in which the builder was not waiting on an ingest FIFO: issue cycles plus cycles in which a complete group was held back. A six-link event therefore reads 80 when nothing holds the lanes back. An event closed by rst_link_n leaves ZS_CYCLES as it was. The voter registers count the cycles in which any triplicated register of the domain had copies that disagreed. Positions 240 to 255 have thresholds that no event uses.
 
 Changes while traffic runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -64,7 +64,7 @@ Event building
 
 Channel words are issued in position order. Word k of link j has position q = 6k + j, and a group is LANES consecutive positions. A group is issued only when all of its words are present, and the positions of an absent or disabled link are issued as empty lanes. At LANES = 4 a group can hold words of two word indices (positions 4 to 7 are word 0 of links 4 and 5 and word 1 of links 0 and 1). At LANES = 3 each group lies within one word index.
 
-An event opens with the first header that reaches the head of the FIFO of an enabled link. Other links join it within the alignment window, held in CONTROL.window and limited to 12 core cycles. The builder registers its end-of-window decision before the first pop. A link that misses the window is absent for the event, and its FIFO is drained, its late header and packet included, up to a header with a later event number. A header that shows another event number inside the window is drained with its packet, so that it cannot open an event of its own. Under a plain rule of dropping words up to the next header, the late header of the absent event would open the next event and deliver its packet there.
+An event opens with the first header that reaches the head of the FIFO of an enabled link. Other links join it within the alignment window, held in CONTROL.window and limited to 12 core cycles. The builder registers its end-of-window decision before the first pop. A link that misses the window is absent for the event, and its FIFO is drained, its late header and packet included, up to a header with an event number later than that of the last event whose window has closed. A header that shows another event number inside the window is drained with its packet, so that it cannot open an event of its own. Under a plain rule of dropping words up to the next header, the late header of the absent event would open the next event and deliver its packet there.
 
 The event is paired with the L1A queue by event number rather than by order. After a core reset, or after an L1A burst that overflowed the queue, an order-based pairing would stay one or more entries out of step for every later event. Older entries are discarded, a header without an entry closes as an event flagged mismatched, and L1As lost to a full queue are counted in L1A_LOST. The rules are given in *Tumen-DC interface*, section Event building.
 
