@@ -127,7 +127,7 @@ module event_builder
     assign stale[link] = control.draining[link] && !later[link];
     assign candidate[link] = header[link] && !stale[link];
     assign same_event[link] = link_word[link].data[EVENT_BITS-1:0] == control.event_number;
-    assign trailer_bad[link] = link_word[link].kind != KIND_TRAILER || link_word[link].data[0];
+    assign trailer_bad[link] = link_word[link].data[0];
   end
 
   assign active = control.step == IDLE ? link_enable : control.enabled;
@@ -246,8 +246,9 @@ module event_builder
         end
       end
 
-      // a present link that shows anything but a channel word is cut short
+      // a present link whose packet was cut shows its bad trailer in place of a channel word
       ISSUE: begin
+        link_pop = link_pop | broken;
         next.cut = control.cut | broken;
         next.crc_error = control.crc_error | broken;
         if (issue) begin
@@ -262,11 +263,10 @@ module event_builder
 
       // trailers of present links
       default: begin
-        link_pop = link_pop | (waiting & ~header);
+        link_pop = link_pop | waiting;
         next.finished = control.finished | waiting;
-        next.cut = control.cut | (waiting & header);
         next.crc_error = control.crc_error | (waiting & trailer_bad);
-        close = &(next.finished | ~control.present | next.cut);
+        close = &(next.finished | ~control.present | control.cut);
       end
     endcase
 

@@ -33,6 +33,7 @@ module ingest
     logic [1:0] packet;
     logic [5:0] word_count;
     logic       write_request;
+    logic       trailer_due;
   } frame_t;
 
   function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
@@ -66,8 +67,12 @@ module ingest
   logic header_word;
   logic idle_word;
   logic crc_match;
+  logic refused;
   logic cut;
   logic lost_lock;
+  logic header_write;
+  logic trailer_push;
+  logic push;
 
   // port register and byte history
   always_ff @(posedge clk_link or negedge rst_link_n[0]) begin
@@ -91,8 +96,14 @@ module ingest
   assign idle_word = assembled == IDLE_WORD;
   assign crc_match = assembled == crc;
 
-  // a full fifo or a core-side clear drops the rest of the packet
-  assign cut = frame.packet == WRITING && (link_clear || (frame.write_request && fifo_full));
+  // a word finds no room while the fifo is full or a bad trailer still waits for it
+  assign refused = frame.write_request && (fifo_full || frame.trailer_due);
+  assign header_write = frame.packet == WRITING && frame.word_count == '0;
+  assign trailer_push = frame.trailer_due && !fifo_full;
+  assign push = trailer_push || (frame.write_request && !frame.trailer_due);
+
+  // a refused word or a core-side clear drops the rest of the packet
+  assign cut = frame.packet == WRITING && (link_clear || refused);
 
   always_comb begin
     frame_next = frame;
@@ -117,6 +128,16 @@ module ingest
 
     if (cut) begin
       frame_next.packet = DROPPING;
+    end
+
+    // A packet cut after its header written is ended by a trailer marked bad as soon as the fifo has room,
+    // so the core does not wait for the dropped words. The clear empties the fifo, so nothing is owed then.
+    if (link_clear) begin
+      frame_next.trailer_due = 1'b0;
+    end else if (refused && !header_write) begin
+      frame_next.trailer_due = 1'b1;
+    end else if (trailer_push) begin
+      frame_next.trailer_due = 1'b0;
     end
 
     // word boundary
@@ -164,7 +185,10 @@ module ingest
   always_comb begin
     write_word.kind = KIND_CHANNEL;
     write_word.data = byte_history;
-    if (!in_packet) begin
+    if (frame.trailer_due) begin
+      write_word.kind = KIND_TRAILER;
+      write_word.data = 32'd1;
+    end else if (!in_packet) begin
       write_word.kind = KIND_TRAILER;
       write_word.data = {31'd0, crc_error};
     end else if (frame.word_count == '0) begin
@@ -177,7 +201,7 @@ module ingest
     .wr_clk(clk_link),
     .wr_rst_n(rst_link_n),
     .wr_clear(link_clear),
-    .wr_push(frame.write_request),
+    .wr_push(push),
     .wr_data(write_word),
     .wr_full(fifo_full),
     .rd_clk(clk_core),
@@ -199,7 +223,7 @@ module ingest
     end else begin
       crc_error <= word_end && trailer && !crc_match;
       align_loss <= lost_lock;
-      overflow <= frame.write_request && fifo_full && !link_clear;
+      overflow <= refused && !link_clear;
     end
   end
 
