@@ -76,6 +76,7 @@ module event_builder
     logic [7:0]            position;
     logic [PHASE_BITS-1:0] phase;
     logic [LINKS-1:0]      draining;
+    logic [LINKS-1:0]      dropping;
     logic [EVENT_BITS-1:0] drain_number;
     logic                  pairing;
     logic                  paired;
@@ -196,10 +197,15 @@ module event_builder
     // disabled links are drained continuously
     link_pop = link_valid & ~active;
     next.draining = control.draining & active;
+    next.dropping = control.dropping & active;
 
     // absent links drop words up to a header of a later event
     link_pop = link_pop | (control.draining & active & link_valid & ~candidate);
     next.draining = next.draining & ~candidate;
+
+    // links that showed another event number drop that packet up to their next header
+    link_pop = link_pop | (control.dropping & active & link_valid & ~header);
+    next.dropping = next.dropping & ~header;
 
     case (control.step)
       IDLE: begin
@@ -230,18 +236,18 @@ module event_builder
       end
 
       // headers within the window, whose last cycle takes only links seen at the start
-      // A header of another event number is popped at once and its link drains from there, so the wrong packet
-      // goes with it and its header cannot open the next event.
+      // A header of another event number is popped at once and its link drops the rest of that packet, so the
+      // wrong packet cannot open the next event. Only links without a header take the drain by event number.
       COLLECT: begin
         link_pop = link_pop | arrive;
-        next.draining = next.draining | (arrive & ~same_event);
+        next.dropping = next.dropping | (arrive & ~same_event);
         link_pop = link_pop | (control.enabled & ~control.decided & ~control.draining & link_valid & ~header);
         next.present = present_next;
         next.decided = decided_next;
         next.window_left = control.window_left - 4'd1;
         if (control.window_left == 4'd1 || &(decided_next | ~control.enabled)) begin
           next.step = ISSUE;
-          next.draining = next.draining | (control.enabled & ~present_next);
+          next.draining = next.draining | (control.enabled & ~decided_next);
           next.drain_number = control.event_number;
         end
       end
@@ -292,6 +298,7 @@ module event_builder
     if (clear) begin
       close = control.step != IDLE;
       next.draining = '0;
+      next.dropping = '0;
       next.pairing = 1'b0;
       link_pop = '0;
     end
