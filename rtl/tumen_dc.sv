@@ -40,6 +40,7 @@ module tumen_dc
   logic cfg_clock;
   logic [2:0] rst_link_sync;
   logic [2:0] rst_core_sync;
+  logic [2:0] rst_core_edge;
   logic [2:0] rst_cfg_sync;
   logic core_running;
   logic link_running;
@@ -194,6 +195,16 @@ module tumen_dc
       .rst_sync_n(rst_core_sync[copy])
     );
 
+    // The threshold SRAM keeps its contents across the core reset and has no reset of its own. Every
+    // register whose output reaches its pins, and the register bank that starts its accesses, takes
+    // this copy, so that the macro's inputs change only at a clk_core edge when the pin falls.
+    reset_sync #(.ASSERT_AT_EDGE(1'b1)) u_reset_core_edge (
+      .clk(core_clock),
+      .rst_n(rst_core_n),
+      .test_mode(test_mode),
+      .rst_sync_n(rst_core_edge[copy])
+    );
+
     reset_sync u_reset_cfg (
       .clk(cfg_clock),
       .rst_n(rst_cfg_n),
@@ -219,7 +230,7 @@ module tumen_dc
 
     sync_bit #(.WIDTH(1), .RESET(1'b0)) u_link_reset_to_core (
       .clk(core_clock),
-      .rst_n(rst_core_sync[copy]),
+      .rst_n(rst_core_edge[copy]),
       .d(rst_link_sync[copy]),
       .q(link_running_copy[copy])
     );
@@ -256,7 +267,7 @@ module tumen_dc
       .align_loss(align_loss[k]),
       .overflow(overflow[k]),
       .clk_core(core_clock),
-      .rst_core_n(rst_core_sync),
+      .rst_core_n(rst_core_edge),
       .core_clear(core_clear),
       .pop(link_pop[k]),
       .word(link_word[k]),
@@ -291,7 +302,7 @@ module tumen_dc
   // core data path
   event_builder u_builder (
     .clk(core_clock),
-    .rst_n(rst_core_sync),
+    .rst_n(rst_core_edge),
     .clear(core_clear),
     .link_word(link_word),
     .link_valid(link_valid),
@@ -323,7 +334,7 @@ module tumen_dc
 
   zs u_zs (
     .clk(core_clock),
-    .rst_n(rst_core_sync),
+    .rst_n(rst_core_edge),
     .event_open(event_open),
     .threshold_read(threshold_read),
     .threshold_address(threshold_address),
@@ -484,7 +495,7 @@ module tumen_dc
 
   regs_core u_regs_core (
     .clk(core_clock),
-    .rst_n(rst_core_sync),
+    .rst_n(rst_core_edge),
     .bank_request(core_bank_request),
     .access_index(access_index),
     .access_write(access_write),

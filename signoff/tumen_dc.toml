@@ -73,6 +73,13 @@ modes = ["func"]
 reason = "asynchronous reset pin, asserted at once and released through its own synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["reset_copy[*].u_reset_core_edge.stage_a"]
+modes = ["func"]
+reason = "asynchronous reset pin taken as data by the core reset copy that asserts at a clk_core edge, two stages with no reset of their own"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
 to = ["reset_copy[*].u_reset_cfg.stage_a", "reset_copy[*].u_reset_cfg.stage_b"]
