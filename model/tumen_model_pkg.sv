@@ -195,9 +195,11 @@ package tumen_model_pkg;
     bit killed;
     bit closed;
     int records;
+    int cut_link;
 
     function new(int index);
       this.index = index;
+      cut_link = -1;
       foreach (packet[j]) begin
         packet[j] = null;
         header_ns[j] = 0.0;
@@ -220,6 +222,42 @@ package tumen_model_pkg;
     logic [LINKS-1:0] absent;
     logic [LINKS-1:0] crc_mask;
     logic [RECORD_BITS-1:0] record[$];
+    int cut_link = -1;
+    int cut_kept = 0;
+    int cut_sent = 0;
+
+    // A packet cut by a full ingest FIFO gives its records up to the cut, so the record count in H0 tells how
+    // many of them the event keeps. A count that no prefix explains still leaves that many records to compare.
+    function bit cut_to(int count);
+      logic [RECORD_BITS-1:0] kept[$];
+      int others;
+      int taken;
+      others = 0;
+      foreach (record[r]) begin
+        if (int'(record[r][25:18]) % LINKS != cut_link) begin
+          others++;
+        end
+      end
+      cut_sent = record.size() - others;
+      cut_kept = count - others;
+      if (cut_kept < 0 || cut_kept >= cut_sent) begin
+        while (record.size() > count) begin
+          void'(record.pop_back());
+        end
+        return 0;
+      end
+      taken = 0;
+      foreach (record[r]) begin
+        if (int'(record[r][25:18]) % LINKS != cut_link) begin
+          kept.push_back(record[r]);
+        end else if (taken < cut_kept) begin
+          kept.push_back(record[r]);
+          taken++;
+        end
+      end
+      record = kept;
+      return 1;
+    endfunction
 
     function logic [31:0] h0(int count);
       logic [31:0] word;
@@ -303,6 +341,7 @@ package tumen_model_pkg;
     int sram_detected;
     int crc_errors[LINKS];
     int align_loss[LINKS];
+    int overflow[LINKS];
 
     function new(real core_period_ns);
       this.core_period_ns = core_period_ns;
@@ -333,6 +372,7 @@ package tumen_model_pkg;
       foreach (crc_errors[j]) begin
         crc_errors[j] = 0;
         align_loss[j] = 0;
+        overflow[j] = 0;
       end
     endfunction
 
@@ -578,6 +618,10 @@ package tumen_model_pkg;
         value.low = saturate(align_loss[link]);
         value.high = value.low;
       end
+      if (address >= ADDR_OVERFLOW && address < ADDR_OVERFLOW + 4 * LINKS) begin
+        value.low = saturate(overflow[link]);
+        value.high = value.low;
+      end
       if (address >= ADDR_THRESHOLD) begin
         value.low = {16'h0, threshold_register[(address - ADDR_THRESHOLD) / 4]};
         value.high = value.low;
@@ -752,6 +796,10 @@ package tumen_model_pkg;
         if (present[j] && record.packet[j].crc_error()) begin
           packet.crc_mask[j] = 1;
         end
+      end
+      if (record.cut_link >= 0 && present[record.cut_link]) begin
+        packet.crc_mask[record.cut_link] = 1;
+        packet.cut_link = record.cut_link;
       end
 
       // zero suppression in issue order

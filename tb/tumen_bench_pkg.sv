@@ -647,6 +647,9 @@ package tumen_bench_pkg;
     int idle_openings;
     logic [UPLINKS-1:0] carriers;
     int uplink_changes_met;
+    logic [31:0] seen_h0[int];
+    logic [31:0] seen_h1[int];
+    real seen_at[int];
 
     function new(tumen_model model, uplink_monitor uplinks, cfg_host cfg);
       this.model = model;
@@ -785,6 +788,7 @@ package tumen_bench_pkg;
       // the lost-event figure and the occupancy depend on timing, so any value within their bounds is taken
       h1 = words[1];
       h2 = words[2];
+      seen_h1[expected.event_index] = h1;
       if (allow_loss) begin
         lost_seen.push_back(h1[7:0]);
         if (h1[7:0] < model.lost_events % 256) begin
@@ -892,6 +896,18 @@ package tumen_bench_pkg;
         if (expected == null) begin
           fail($sformatf("packet %08h matches no event", h0));
           continue;
+        end
+        seen_h0[expected.event_index] = h0;
+        seen_at[expected.event_index] = seen_ns;
+        if (expected.cut_link >= 0) begin
+          if (expected.cut_to(h0[11:4])) begin
+            note($sformatf("%s: link %0d cut after %0d of %0d records", packet_name(expected, model.packets_checked),
+                           expected.cut_link, expected.cut_kept, expected.cut_sent));
+          end else begin
+            fail($sformatf("%s: %0d records, which leave %0d of the %0d records of cut link %0d, not a prefix up to a cut",
+                           packet_name(expected, model.packets_checked), h0[11:4], expected.cut_kept,
+                           expected.cut_sent, expected.cut_link));
+          end
         end
         state = $sformatf("looking for H0 %08h on uplinks 1 to %0d", h0, UPLINKS - 1);
         carriers = 1;
@@ -1414,9 +1430,14 @@ package tumen_bench_pkg;
           2: address = ADDR_CORE_VOTER;
           3: address = ADDR_DESC_CORRECTED;
           4: address = ADDR_DESC_DETECTED;
-          default: address = ADDR_OVERFLOW + 16'(4 * random_range(0, LINKS - 1));
+          default: address = 16'h0;
         endcase
-        cfg.expect_value(address, '0, "a register that must stay zero");
+        if (address == 0) begin
+          address = ADDR_OVERFLOW + 16'(4 * random_range(0, LINKS - 1));
+          cfg.check(address, "OVERFLOW");
+        end else begin
+          cfg.expect_value(address, '0, "a register that must stay zero");
+        end
       end else if (choice < 70) begin
         cfg.read(ADDR_CORE_STATUS, value, err, request_ns, ack_ns);
         if (err || value[12:8] > DESCRIPTORS || (value & ~32'h00001F03) != 0) begin
@@ -2214,7 +2235,114 @@ package tumen_bench_pkg;
       plan_clear();
       plan_random_skew(12);
       send_event(2, 1, record);
+
+      // packets cut by a full ingest FIFO, alone and under traffic, each on its own link so that its OVERFLOW
+      // reads 1
+      stop_background();
+      late = random_range(0, LINKS - 1);
+      cut_packet("A", late, 0);
+      cut_packet("B", (late + random_range(1, LINKS - 1)) % LINKS, 10);
       finish_run(20000.0);
+    endtask
+
+    // A link absent from event N sends its N+1 header 12 to 22 words after the others' N headers, so that the
+    // header waits at the head of its FIFO while N is built and the rest of its packet finds the FIFO full.
+    // That header heads the FIFO from the moment N closes, two words before the other N+1 headers arrive,
+    // which the model takes as its arrival.
+    task cut_packet(string name, int link, int further);
+      event_record absent_event;
+      event_record cut_event;
+      event_record record;
+      logic [BUNCH_BITS-1:0] bunch[2];
+      longint base;
+      real last_word_ns;
+      real limit_ns;
+      real earliest_ns;
+      int number;
+      int lag;
+      int failures_before;
+
+      failures_before = failures;
+      lag = random_range(12, 22);
+      scoreboard.drain(20000.0);
+      number = model.event_counter;
+      for (int i = 0; i < 2; i++) begin
+        send_l1a();
+        bunch[i] = model.last_bunch;
+      end
+
+      base = links.slot_after($realtime + 400.0);
+      plan_clear();
+      plan_send[link] = SEND_NONE;
+      absent_event = schedule_event(base, EVENT_BITS'(number), bunch[0]);
+      plan_clear();
+      plan_delay[link] = lag - (LINK_PACKET_WORDS + 1);
+      cut_event = schedule_event(base + LINK_PACKET_WORDS + 1, EVENT_BITS'(number + 1), bunch[1]);
+      earliest_ns = 1.0e12;
+      last_word_ns = 0.0;
+      for (int j = 0; j < LINKS; j++) begin
+        if (j != link) begin
+          earliest_ns = cut_event.header_ns[j] < earliest_ns ? cut_event.header_ns[j] : earliest_ns;
+          if (cut_event.header_ns[j] + (LINK_PACKET_WORDS - 1) * 4 * LINK_PERIOD_NS > last_word_ns) begin
+            last_word_ns = cut_event.header_ns[j] + (LINK_PACKET_WORDS - 1) * 4 * LINK_PERIOD_NS;
+          end
+        end
+      end
+      cut_event.header_ns[link] = earliest_ns - 2 * 4 * LINK_PERIOD_NS;
+      cut_event.start_ns = cut_event.header_ns[link];
+      cut_event.cut_link = link;
+      model.overflow[link]++;
+      event_number = (number + 2) % 4096;
+      next_slot = base + 2 * (LINK_PACKET_WORDS + 1);
+      note($sformatf("cut packet case %s: link %0d absent from event number %03h, its %03h header %0d link cycles late",
+                     name, link, number, (number + 1) % 4096, 4 * lag));
+
+      // After the last word of the other links the event needs the FIFO crossing, at most nine words a link
+      // to issue (18 groups), eight cycles to the buffer and its descriptor, about 40 core cycles in all. H0
+      // then follows within 500 ns of the packet start, and event N's packet (167 words on six uplinks, 700
+      // ns) may still be ahead of it. The 1,548 ns this gives is rounded up.
+      if (further == 0) begin
+        limit_ns = last_word_ns + 2000.0;
+        while (!scoreboard.seen_h0.exists(cut_event.index) && $realtime < limit_ns) begin
+          @(negedge port.clk_link);
+        end
+        if (!scoreboard.seen_h0.exists(cut_event.index)) begin
+          fail($sformatf("cut packet case A: event %0d (number %03h) not out %0.0f ns after the last word of the other links",
+                         cut_event.index, (number + 1) % 4096, limit_ns - last_word_ns));
+          scoreboard_process.kill();
+          reset_everything();
+          start_scoreboard();
+          return;
+        end
+        while (model.next_event <= cut_event.index && $realtime < limit_ns + 2000.0) begin
+          @(negedge port.clk_link);
+        end
+        cfg.expect_value(ADDR_OVERFLOW + 16'(4 * link), 32'h1, $sformatf("OVERFLOW %0d", link));
+        for (int j = 0; j < LINKS; j++) begin
+          cfg.check(ADDR_OVERFLOW + 16'(4 * j), $sformatf("OVERFLOW %0d", j));
+        end
+        note($sformatf("cut packet case A: event %0d without link %0d, event %0d out %0.0f ns after the last word (bound 2000 ns) with link %0d cut, OVERFLOW %0d at 1: %s",
+                       absent_event.index, link, cut_event.index, scoreboard.seen_at[cut_event.index] - last_word_ns,
+                       link, link, failures == failures_before ? "pass" : "FAIL"));
+        return;
+      end
+
+      // back to back on every link within the window
+      for (int i = 0; i < further; i++) begin
+        plan_clear();
+        send_event(0, 1, record);
+      end
+      limit_ns = record.start_ns + 6000.0;
+      while (model.next_event <= record.index && $realtime < limit_ns) begin
+        @(negedge port.clk_link);
+      end
+      if (model.next_event <= record.index) begin
+        fail($sformatf("cut packet case B: %0d of the %0d later events out, the last one not %0.0f ns after it started",
+                       model.next_event - cut_event.index - 1, further, limit_ns - record.start_ns));
+      end
+      cfg.expect_value(ADDR_OVERFLOW + 16'(4 * link), 32'h1, $sformatf("OVERFLOW %0d", link));
+      note($sformatf("cut packet case B: event %0d without link %0d, event %0d with link %0d cut, %0d later events whole, OVERFLOW %0d at 1: %s",
+                     absent_event.index, link, cut_event.index, link, further, link, failures == failures_before ? "pass" : "FAIL"));
     endtask
 
     task test_truncate();
