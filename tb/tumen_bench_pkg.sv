@@ -2704,6 +2704,73 @@ package tumen_bench_pkg;
       next_slot += 8;
     endtask
 
+    // Link L's header carries N+offset and comes first, the other links send N six link cycles later inside the
+    // window. Each of those drops that one packet, so the next event, N+1 on every link, is whole.
+    task wrong_first_header(int offset);
+      event_record first;
+      event_record record;
+      logic [5:0] absent;
+      real limit_ns;
+      int number;
+      int link;
+      int failures_before;
+
+      failures_before = failures;
+      link = random_range(0, LINKS - 1);
+      number = event_number;
+      plan_clear();
+      plan_send[link] = SEND_NUMBER;
+      plan_offset[link] = offset;
+      for (int j = 0; j < LINKS; j++) begin
+        if (j != link) begin
+          plan_delay[j] = (6 - (links.phase[j] - links.phase[link]) + 2) / 4;
+        end
+      end
+      send_event(4, 1, first);
+      plan_clear();
+      send_event(4, 1, record);
+
+      limit_ns = record.start_ns + 4000.0;
+      while (model.next_event <= record.index && $realtime < limit_ns) begin
+        @(negedge port.clk_link);
+      end
+      absent = 6'h3F & ~(6'h1 << link);
+      if (!scoreboard.seen_h0.exists(first.index)) begin
+        fail($sformatf("wrong first header, link %0d with N+%0d: first event %0d not out", link, offset, first.index));
+      end else if (scoreboard.seen_h0[first.index][23:12] != EVENT_BITS'(number + offset)) begin
+        fail($sformatf("wrong first header, link %0d with N+%0d: first event numbered %03h, expected %03h", link, offset,
+                       scoreboard.seen_h0[first.index][23:12], EVENT_BITS'(number + offset)));
+      end
+      if (scoreboard.seen_h1.exists(first.index) && scoreboard.seen_h1[first.index][19:14] != absent) begin
+        fail($sformatf("wrong first header, link %0d with N+%0d: first event absent mask %02h, expected %02h", link, offset,
+                       scoreboard.seen_h1[first.index][19:14], absent));
+      end
+      if (!scoreboard.seen_h0.exists(record.index)) begin
+        fail($sformatf("wrong first header, link %0d with N+%0d: event N+1 (%0d) not out", link, offset, record.index));
+      end else if (scoreboard.seen_h0[record.index][11:4] != POSITIONS) begin
+        fail($sformatf("wrong first header, link %0d with N+%0d: event N+1 carries %0d records, expected %0d from all six links",
+                       link, offset, scoreboard.seen_h0[record.index][11:4], POSITIONS));
+      end
+      if (scoreboard.seen_h1.exists(record.index) && scoreboard.seen_h1[record.index][19:14] != 0) begin
+        fail($sformatf("wrong first header, link %0d with N+%0d: event N+1 absent mask %02h, expected 00", link, offset,
+                       scoreboard.seen_h1[record.index][19:14]));
+      end
+      note($sformatf("wrong first header, link %0d with N+%0d: first event %03h with link %0d alone, event N+1 (%03h) with all six links: %s",
+                     link, offset, EVENT_BITS'(number + offset), link, EVENT_BITS'(number + 1),
+                     failures == failures_before ? "pass" : "FAIL"));
+
+      // a packet left half gathered would shift every later check, so the block starts again from reset
+      if (failures != failures_before) begin
+        stop_background();
+        check_counter_reads();
+        scoreboard_process.kill();
+        reset_everything();
+        start_scoreboard();
+        start_background();
+        next_slot = links.slot_after($realtime + 800.0);
+      end
+    endtask
+
     task test_event_number();
       event_record record;
       int offsets[3];
@@ -2725,6 +2792,11 @@ package tumen_bench_pkg;
         end
         send_event(4, 1, record);
       end
+
+      // a later number in the first header, the queued one in the others
+      wrong_first_header(1);
+      wrong_first_header(5);
+      wrong_first_header(1000);
 
       // late links, then numbers across the wrap
       late_link(4, event_number, '{0, 4095, 2100}, record);
