@@ -18,6 +18,7 @@
     "files": [
       "model/tumen_model_pkg.sv",
       "tb/tumen_upset_pkg.sv",
+      "tb/tumen_macro_pkg.sv",
       "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv",
       "tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv",
       "tb/tumen_dc_if.sv",

@@ -49,6 +49,12 @@ package tumen_bench_pkg;
     $display("%0.1f ns: %s", $realtime, text);
   endfunction
 
+  function automatic void collect_macro_violations();
+    while (tumen_macro_pkg::violations.size() > 0) begin
+      fail(tumen_macro_pkg::violations.pop_front());
+    end
+  endfunction
+
   function automatic void collect_model_errors(tumen_model model);
     while (model.errors.size() > 0) begin
       fail(model.errors.pop_front());
@@ -1033,6 +1039,7 @@ package tumen_bench_pkg;
         "truncate": watchdog_ns = 120000.0;
         "errors": watchdog_ns = 400000.0;
         "capture": watchdog_ns = 150000.0;
+        "reset_core": watchdog_ns = 300000.0;
         default: watchdog_ns = 80000.0;
       endcase
     endfunction
@@ -1584,6 +1591,7 @@ package tumen_bench_pkg;
       check_all_registers();
       scoreboard.check_lost_reports();
       collect_model_errors(model);
+      collect_macro_violations();
       note($sformatf("%0d events sent, %0d packets checked since the last core reset, %0d lost, %0d truncated, %0d closed",
                      model.events.size(), model.packets_checked, model.lost_events, model.truncations, model.closures));
       if (failures == 0) begin
@@ -2036,7 +2044,132 @@ package tumen_bench_pkg;
       start_background();
       next_slot = links.slot_after($realtime + 800.0);
       reset_traffic(2, 4, record);
+
+      reset_phases();
+      next_slot = links.slot_after($realtime + 800.0);
+      reset_traffic(1, 4, record);
       finish_run(20000.0);
+    endtask
+
+    // Core resets at any phase of clk_core, half of them in the last nanosecond before an edge, meet an event in
+    // zero suppression or a threshold write. Every threshold must read back as written, except one whose write
+    // was answered with cfg_err, which may keep its old value.
+    task reset_phases();
+      int failures_before;
+      int edges;
+      failures_before = failures;
+      stop_background();
+      scoreboard.drain(20000.0);
+      write_thresholds(0, THRESHOLDS - 1, 1);
+      edges = tumen_macro_pkg::enabled_edges;
+      for (int i = 0; i < 12; i++) begin
+        real offset;
+        if (i % 2 == 0) begin
+          offset = core_period_ns - real'(random_range(30, 950)) / 1000.0;
+        end else begin
+          offset = real'(random_range(300, int'(core_period_ns * 1000.0) - 30)) / 1000.0;
+        end
+        if (i % 4 < 2) begin
+          reset_in_zero_suppression(offset);
+        end else begin
+          reset_in_threshold_write(offset);
+        end
+      end
+      check_thresholds(0, THRESHOLDS - 1, 1);
+      if (tumen_macro_pkg::enabled_edges == edges) begin
+        fail("bench: the threshold macro was never enabled, so its setup went unchecked");
+      end
+      collect_macro_violations();
+      note($sformatf("core reset phases: 12 resets, %0d enabled edges of the threshold macro checked for setup, 256 thresholds read back: %s",
+                     tumen_macro_pkg::enabled_edges - edges, failures == failures_before ? "pass" : "FAIL"));
+    endtask
+
+    // reset asserted at a chosen time after the last rising clk_core edge
+    task core_reset_pulse(real offset, real edge_ns);
+      wait_until(edge_ns + offset);
+      uplinks.flush(0);
+      port.rst_core_n = 1'b0;
+      ->port.update;
+      model.core_reset($realtime);
+      #100.0;
+      port.rst_core_n = 1'b1;
+      ->port.update;
+      uplinks.flush(1);
+    endtask
+
+    task reset_in_zero_suppression(real offset);
+      event_record record;
+      real edge_ns;
+      scoreboard.drain(20000.0);
+      write_control(6'h3F, UPLINKS, WINDOW_RESET, 1);
+      next_slot = links.slot_after($realtime + 800.0);
+      plan_clear();
+      send_event(4, 1, record);
+      wait_until(record.start_ns + real'(random_range(150, 600)));
+      @(posedge port.clk_core);
+      edge_ns = $realtime;
+      core_reset_pulse(offset, edge_ns);
+      note($sformatf("core reset %0.3f ns after a clk_core edge, event %0d in zero suppression", offset, record.index));
+      repeat (8) @(posedge port.clk_cfg);
+    endtask
+
+    // the reset falls in the core cycle whose closing edge performs the write at the macro
+    task reset_in_threshold_write(real offset);
+      logic [15:0] address;
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [15:0] previous;
+      bit err;
+      bit found;
+      string answer;
+      real request_ns;
+      real ack_ns;
+      real edge_ns;
+      int position;
+      position = random_range(0, THRESHOLDS - 1);
+      address = ADDR_THRESHOLD + 16'(4 * position);
+      data = {16'(random32()), 16'(random_range('h0200, 'h2000))};
+      previous = model.threshold_register[position];
+      scoreboard.drain(20000.0);
+      while (cfg.lock) begin
+        @(posedge port.clk_cfg);
+      end
+      fork
+        begin
+          cfg.access(1'b1, address, data, value, err, request_ns, ack_ns);
+        end
+        begin
+          wait (port.cfg_req === 1'b1);
+          found = 0;
+          for (int cycle = 0; cycle < 200 && !found; cycle++) begin
+            @(posedge port.clk_core);
+            edge_ns = $realtime;
+            #0.2;
+            found = tumen_macro_pkg::write_enabled;
+          end
+          if (!found) begin
+            fail($sformatf("bench: the write of THRESHOLD %0d never enabled a write at the macro", position));
+          end
+          core_reset_pulse(offset, edge_ns);
+        end
+      join
+      answer = err ? "cfg_err" : "ok";
+      model.register_write(address, data, request_ns, ack_ns, err);
+      if (err) begin
+        cfg.read(address, value, err, request_ns, ack_ns);
+        if (!err && value == {16'h0, data[15:0]}) begin
+          answer = "cfg_err, new value kept";
+          model.register_write(address, data, request_ns, ack_ns, 0);
+        end else if (!err && value == {16'h0, previous}) begin
+          answer = "cfg_err, old value kept";
+        end else begin
+          fail($sformatf("THRESHOLD %0d reads %08h after its write met a core reset, expected %04h or %04h", position,
+                         value, previous, data[15:0]));
+        end
+      end
+      note($sformatf("core reset %0.3f ns after a clk_core edge, write of THRESHOLD %0d answered %s", offset, position,
+                     answer));
+      repeat (8) @(posedge port.clk_cfg);
     endtask
 
     task short_reset(int domain, real width_ns);
@@ -3128,6 +3261,10 @@ package tumen_bench_pkg;
         links.run();
         uplinks.run();
         cfg.monitor();
+        forever begin
+          @(negedge port.clk_core);
+          collect_macro_violations();
+        end
         begin
           #(watchdog_ns);
           fail($sformatf("watchdog after %0.0f ns: scoreboard %s", watchdog_ns, scoreboard.state));

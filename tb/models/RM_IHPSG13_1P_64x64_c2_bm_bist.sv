@@ -37,6 +37,93 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   assign data = A_BIST_EN ? A_BIST_DIN : A_DIN;
   assign mask = A_BIST_EN ? A_BIST_BM : A_BM;
 
+  // Setup time of the functional pins: the largest setup entry of A_MEN (fall, 0.974 ns) in the kit's
+  // RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib, taken for every pin checked. The simulation has no
+  // delays, so a change in the time step of the edge comes after it, and only an asynchronous source can
+  // move a pin inside the window.
+  localparam realtime SETUP_NS = 0.974;
+
+  realtime enable_change[2] = '{-1.0, -1.0};
+  realtime write_change[2] = '{-1.0, -1.0};
+  realtime read_change[2] = '{-1.0, -1.0};
+  realtime address_change[2] = '{-1.0, -1.0};
+  realtime data_change[2] = '{-1.0, -1.0};
+  realtime mask_change[2] = '{-1.0, -1.0};
+  logic [5:0] address_seen = '0;
+  logic [5:0] address_before = '0;
+
+  // last and previous change time of a pin, one entry for each time step
+  function automatic void changed(ref realtime history[2]);
+    if ($realtime != history[0]) begin
+      history[1] = history[0];
+      history[0] = $realtime;
+    end
+  endfunction
+
+  function automatic bit in_window(realtime history[2], realtime edge_time);
+    if (history[0] < edge_time) begin
+      return history[0] > edge_time - SETUP_NS;
+    end
+    return history[1] > edge_time - SETUP_NS && history[1] < edge_time;
+  endfunction
+
+  always @(A_MEN) changed(enable_change);
+  always @(A_WEN) changed(write_change);
+  always @(A_REN) changed(read_change);
+  always @(A_ADDR) begin
+    changed(address_change);
+    address_before = address_seen;
+    address_seen = A_ADDR;
+  end
+  always @(A_DIN) changed(data_change);
+  always @(A_BM) changed(mask_change);
+
+  always @(A_MEN or A_WEN or A_BIST_EN) begin
+    tumen_macro_pkg::write_enabled = !A_BIST_EN && A_MEN && A_WEN;
+  end
+
+  // A pin that moves inside the window leaves the addressed words unknown, so they are scrambled.
+  always @(posedge A_CLK) begin : setup_check
+    string moved;
+    realtime edge_time;
+    edge_time = $realtime;
+    moved = "";
+    if (!A_BIST_EN) begin
+      if (in_window(enable_change, edge_time)) begin
+        moved = {moved, " A_MEN"};
+      end
+      if (A_MEN) begin
+        tumen_macro_pkg::enabled_edges++;
+      end
+      if (A_MEN || moved != "") begin
+        if (in_window(write_change, edge_time)) begin
+          moved = {moved, " A_WEN"};
+        end
+        if (in_window(read_change, edge_time)) begin
+          moved = {moved, " A_REN"};
+        end
+        if (in_window(address_change, edge_time)) begin
+          moved = {moved, " A_ADDR"};
+        end
+        if (A_WEN || in_window(write_change, edge_time)) begin
+          if (in_window(data_change, edge_time)) begin
+            moved = {moved, " A_DIN"};
+          end
+          if (in_window(mask_change, edge_time)) begin
+            moved = {moved, " A_BM"};
+          end
+        end
+      end
+    end
+    if (moved != "") begin
+      tumen_macro_pkg::violations.push_back($sformatf(
+          "%m: setup of %0.3f ns violated at the A_CLK edge of %0.3f ns by%s (A_MEN %b, A_WEN %b, A_ADDR %0d)",
+          SETUP_NS, edge_time, moved, A_MEN, A_WEN, A_ADDR));
+      memory[A_ADDR] <= {$urandom, $urandom};
+      memory[address_before] <= {$urandom, $urandom};
+    end
+  end
+
   always @(posedge clock) begin
     logic [63:0] merged;
     if (enable && (write || read) && !A_DLY) begin
