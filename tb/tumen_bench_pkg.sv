@@ -49,6 +49,12 @@ package tumen_bench_pkg;
     $display("%0.1f ns: %s", $realtime, text);
   endfunction
 
+  function automatic void collect_macro_violations();
+    while (tumen_macro_pkg::violations.size() > 0) begin
+      fail(tumen_macro_pkg::violations.pop_front());
+    end
+  endfunction
+
   function automatic void collect_model_errors(tumen_model model);
     while (model.errors.size() > 0) begin
       fail(model.errors.pop_front());
@@ -647,6 +653,9 @@ package tumen_bench_pkg;
     int idle_openings;
     logic [UPLINKS-1:0] carriers;
     int uplink_changes_met;
+    logic [31:0] seen_h0[int];
+    logic [31:0] seen_h1[int];
+    real seen_at[int];
 
     function new(tumen_model model, uplink_monitor uplinks, cfg_host cfg);
       this.model = model;
@@ -785,6 +794,7 @@ package tumen_bench_pkg;
       // the lost-event figure and the occupancy depend on timing, so any value within their bounds is taken
       h1 = words[1];
       h2 = words[2];
+      seen_h1[expected.event_index] = h1;
       if (allow_loss) begin
         lost_seen.push_back(h1[7:0]);
         if (h1[7:0] < model.lost_events % 256) begin
@@ -892,6 +902,18 @@ package tumen_bench_pkg;
         if (expected == null) begin
           fail($sformatf("packet %08h matches no event", h0));
           continue;
+        end
+        seen_h0[expected.event_index] = h0;
+        seen_at[expected.event_index] = seen_ns;
+        if (expected.cut_link >= 0) begin
+          if (expected.cut_to(h0[11:4])) begin
+            note($sformatf("%s: link %0d cut after %0d of %0d records", packet_name(expected, model.packets_checked),
+                           expected.cut_link, expected.cut_kept, expected.cut_sent));
+          end else begin
+            fail($sformatf("%s: %0d records, which leave %0d of the %0d records of cut link %0d, not a prefix up to a cut",
+                           packet_name(expected, model.packets_checked), h0[11:4], expected.cut_kept,
+                           expected.cut_sent, expected.cut_link));
+          end
         end
         state = $sformatf("looking for H0 %08h on uplinks 1 to %0d", h0, UPLINKS - 1);
         carriers = 1;
@@ -1017,6 +1039,7 @@ package tumen_bench_pkg;
         "truncate": watchdog_ns = 120000.0;
         "errors": watchdog_ns = 400000.0;
         "capture": watchdog_ns = 150000.0;
+        "reset_core": watchdog_ns = 300000.0;
         default: watchdog_ns = 80000.0;
       endcase
     endfunction
@@ -1414,9 +1437,14 @@ package tumen_bench_pkg;
           2: address = ADDR_CORE_VOTER;
           3: address = ADDR_DESC_CORRECTED;
           4: address = ADDR_DESC_DETECTED;
-          default: address = ADDR_OVERFLOW + 16'(4 * random_range(0, LINKS - 1));
+          default: address = 16'h0;
         endcase
-        cfg.expect_value(address, '0, "a register that must stay zero");
+        if (address == 0) begin
+          address = ADDR_OVERFLOW + 16'(4 * random_range(0, LINKS - 1));
+          cfg.check(address, "OVERFLOW");
+        end else begin
+          cfg.expect_value(address, '0, "a register that must stay zero");
+        end
       end else if (choice < 70) begin
         cfg.read(ADDR_CORE_STATUS, value, err, request_ns, ack_ns);
         if (err || value[12:8] > DESCRIPTORS || (value & ~32'h00001F03) != 0) begin
@@ -1563,6 +1591,7 @@ package tumen_bench_pkg;
       check_all_registers();
       scoreboard.check_lost_reports();
       collect_model_errors(model);
+      collect_macro_violations();
       note($sformatf("%0d events sent, %0d packets checked since the last core reset, %0d lost, %0d truncated, %0d closed",
                      model.events.size(), model.packets_checked, model.lost_events, model.truncations, model.closures));
       if (failures == 0) begin
@@ -2015,7 +2044,132 @@ package tumen_bench_pkg;
       start_background();
       next_slot = links.slot_after($realtime + 800.0);
       reset_traffic(2, 4, record);
+
+      reset_phases();
+      next_slot = links.slot_after($realtime + 800.0);
+      reset_traffic(1, 4, record);
       finish_run(20000.0);
+    endtask
+
+    // Core resets at any phase of clk_core, half of them in the last nanosecond before an edge, meet an event in
+    // zero suppression or a threshold write. Every threshold must read back as written, except one whose write
+    // was answered with cfg_err, which may keep its old value.
+    task reset_phases();
+      int failures_before;
+      int edges;
+      failures_before = failures;
+      stop_background();
+      scoreboard.drain(20000.0);
+      write_thresholds(0, THRESHOLDS - 1, 1);
+      edges = tumen_macro_pkg::enabled_edges;
+      for (int i = 0; i < 12; i++) begin
+        real offset;
+        if (i % 2 == 0) begin
+          offset = core_period_ns - real'(random_range(30, 950)) / 1000.0;
+        end else begin
+          offset = real'(random_range(300, int'(core_period_ns * 1000.0) - 30)) / 1000.0;
+        end
+        if (i % 4 < 2) begin
+          reset_in_zero_suppression(offset);
+        end else begin
+          reset_in_threshold_write(offset);
+        end
+      end
+      check_thresholds(0, THRESHOLDS - 1, 1);
+      if (tumen_macro_pkg::enabled_edges == edges) begin
+        fail("bench: the threshold macro was never enabled, so its setup went unchecked");
+      end
+      collect_macro_violations();
+      note($sformatf("core reset phases: 12 resets, %0d enabled edges of the threshold macro checked for setup, 256 thresholds read back: %s",
+                     tumen_macro_pkg::enabled_edges - edges, failures == failures_before ? "pass" : "FAIL"));
+    endtask
+
+    // reset asserted at a chosen time after the last rising clk_core edge
+    task core_reset_pulse(real offset, real edge_ns);
+      wait_until(edge_ns + offset);
+      uplinks.flush(0);
+      port.rst_core_n = 1'b0;
+      ->port.update;
+      model.core_reset($realtime);
+      #100.0;
+      port.rst_core_n = 1'b1;
+      ->port.update;
+      uplinks.flush(1);
+    endtask
+
+    task reset_in_zero_suppression(real offset);
+      event_record record;
+      real edge_ns;
+      scoreboard.drain(20000.0);
+      write_control(6'h3F, UPLINKS, WINDOW_RESET, 1);
+      next_slot = links.slot_after($realtime + 800.0);
+      plan_clear();
+      send_event(4, 1, record);
+      wait_until(record.start_ns + real'(random_range(150, 600)));
+      @(posedge port.clk_core);
+      edge_ns = $realtime;
+      core_reset_pulse(offset, edge_ns);
+      note($sformatf("core reset %0.3f ns after a clk_core edge, event %0d in zero suppression", offset, record.index));
+      repeat (8) @(posedge port.clk_cfg);
+    endtask
+
+    // the reset falls in the core cycle whose closing edge performs the write at the macro
+    task reset_in_threshold_write(real offset);
+      logic [15:0] address;
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [15:0] previous;
+      bit err;
+      bit found;
+      string answer;
+      real request_ns;
+      real ack_ns;
+      real edge_ns;
+      int position;
+      position = random_range(0, THRESHOLDS - 1);
+      address = ADDR_THRESHOLD + 16'(4 * position);
+      data = {16'(random32()), 16'(random_range('h0200, 'h2000))};
+      previous = model.threshold_register[position];
+      scoreboard.drain(20000.0);
+      while (cfg.lock) begin
+        @(posedge port.clk_cfg);
+      end
+      fork
+        begin
+          cfg.access(1'b1, address, data, value, err, request_ns, ack_ns);
+        end
+        begin
+          wait (port.cfg_req === 1'b1);
+          found = 0;
+          for (int cycle = 0; cycle < 200 && !found; cycle++) begin
+            @(posedge port.clk_core);
+            edge_ns = $realtime;
+            #0.2;
+            found = tumen_macro_pkg::write_enabled;
+          end
+          if (!found) begin
+            fail($sformatf("bench: the write of THRESHOLD %0d never enabled a write at the macro", position));
+          end
+          core_reset_pulse(offset, edge_ns);
+        end
+      join
+      answer = err ? "cfg_err" : "ok";
+      model.register_write(address, data, request_ns, ack_ns, err);
+      if (err) begin
+        cfg.read(address, value, err, request_ns, ack_ns);
+        if (!err && value == {16'h0, data[15:0]}) begin
+          answer = "cfg_err, new value kept";
+          model.register_write(address, data, request_ns, ack_ns, 0);
+        end else if (!err && value == {16'h0, previous}) begin
+          answer = "cfg_err, old value kept";
+        end else begin
+          fail($sformatf("THRESHOLD %0d reads %08h after its write met a core reset, expected %04h or %04h", position,
+                         value, previous, data[15:0]));
+        end
+      end
+      note($sformatf("core reset %0.3f ns after a clk_core edge, write of THRESHOLD %0d answered %s", offset, position,
+                     answer));
+      repeat (8) @(posedge port.clk_cfg);
     endtask
 
     task short_reset(int domain, real width_ns);
@@ -2214,7 +2368,114 @@ package tumen_bench_pkg;
       plan_clear();
       plan_random_skew(12);
       send_event(2, 1, record);
+
+      // packets cut by a full ingest FIFO, alone and under traffic, each on its own link so that its OVERFLOW
+      // reads 1
+      stop_background();
+      late = random_range(0, LINKS - 1);
+      cut_packet("A", late, 0);
+      cut_packet("B", (late + random_range(1, LINKS - 1)) % LINKS, 10);
       finish_run(20000.0);
+    endtask
+
+    // A link absent from event N sends its N+1 header 12 to 22 words after the others' N headers, so that the
+    // header waits at the head of its FIFO while N is built and the rest of its packet finds the FIFO full.
+    // That header heads the FIFO from the moment N closes, two words before the other N+1 headers arrive,
+    // which the model takes as its arrival.
+    task cut_packet(string name, int link, int further);
+      event_record absent_event;
+      event_record cut_event;
+      event_record record;
+      logic [BUNCH_BITS-1:0] bunch[2];
+      longint base;
+      real last_word_ns;
+      real limit_ns;
+      real earliest_ns;
+      int number;
+      int lag;
+      int failures_before;
+
+      failures_before = failures;
+      lag = random_range(12, 22);
+      scoreboard.drain(20000.0);
+      number = model.event_counter;
+      for (int i = 0; i < 2; i++) begin
+        send_l1a();
+        bunch[i] = model.last_bunch;
+      end
+
+      base = links.slot_after($realtime + 400.0);
+      plan_clear();
+      plan_send[link] = SEND_NONE;
+      absent_event = schedule_event(base, EVENT_BITS'(number), bunch[0]);
+      plan_clear();
+      plan_delay[link] = lag - (LINK_PACKET_WORDS + 1);
+      cut_event = schedule_event(base + LINK_PACKET_WORDS + 1, EVENT_BITS'(number + 1), bunch[1]);
+      earliest_ns = 1.0e12;
+      last_word_ns = 0.0;
+      for (int j = 0; j < LINKS; j++) begin
+        if (j != link) begin
+          earliest_ns = cut_event.header_ns[j] < earliest_ns ? cut_event.header_ns[j] : earliest_ns;
+          if (cut_event.header_ns[j] + (LINK_PACKET_WORDS - 1) * 4 * LINK_PERIOD_NS > last_word_ns) begin
+            last_word_ns = cut_event.header_ns[j] + (LINK_PACKET_WORDS - 1) * 4 * LINK_PERIOD_NS;
+          end
+        end
+      end
+      cut_event.header_ns[link] = earliest_ns - 2 * 4 * LINK_PERIOD_NS;
+      cut_event.start_ns = cut_event.header_ns[link];
+      cut_event.cut_link = link;
+      model.overflow[link]++;
+      event_number = (number + 2) % 4096;
+      next_slot = base + 2 * (LINK_PACKET_WORDS + 1);
+      note($sformatf("cut packet case %s: link %0d absent from event number %03h, its %03h header %0d link cycles late",
+                     name, link, number, (number + 1) % 4096, 4 * lag));
+
+      // After the last word of the other links the event needs the FIFO crossing, at most nine words a link
+      // to issue (18 groups), eight cycles to the buffer and its descriptor, about 40 core cycles in all. H0
+      // then follows within 500 ns of the packet start, and event N's packet (167 words on six uplinks, 700
+      // ns) may still be ahead of it. The 1,548 ns this gives is rounded up.
+      if (further == 0) begin
+        limit_ns = last_word_ns + 2000.0;
+        while (!scoreboard.seen_h0.exists(cut_event.index) && $realtime < limit_ns) begin
+          @(negedge port.clk_link);
+        end
+        if (!scoreboard.seen_h0.exists(cut_event.index)) begin
+          fail($sformatf("cut packet case A: event %0d (number %03h) not out %0.0f ns after the last word of the other links",
+                         cut_event.index, (number + 1) % 4096, limit_ns - last_word_ns));
+          scoreboard_process.kill();
+          reset_everything();
+          start_scoreboard();
+          return;
+        end
+        while (model.next_event <= cut_event.index && $realtime < limit_ns + 2000.0) begin
+          @(negedge port.clk_link);
+        end
+        cfg.expect_value(ADDR_OVERFLOW + 16'(4 * link), 32'h1, $sformatf("OVERFLOW %0d", link));
+        for (int j = 0; j < LINKS; j++) begin
+          cfg.check(ADDR_OVERFLOW + 16'(4 * j), $sformatf("OVERFLOW %0d", j));
+        end
+        note($sformatf("cut packet case A: event %0d without link %0d, event %0d out %0.0f ns after the last word (bound 2000 ns) with link %0d cut, OVERFLOW %0d at 1: %s",
+                       absent_event.index, link, cut_event.index, scoreboard.seen_at[cut_event.index] - last_word_ns,
+                       link, link, failures == failures_before ? "pass" : "FAIL"));
+        return;
+      end
+
+      // back to back on every link within the window
+      for (int i = 0; i < further; i++) begin
+        plan_clear();
+        send_event(0, 1, record);
+      end
+      limit_ns = record.start_ns + 6000.0;
+      while (model.next_event <= record.index && $realtime < limit_ns) begin
+        @(negedge port.clk_link);
+      end
+      if (model.next_event <= record.index) begin
+        fail($sformatf("cut packet case B: %0d of the %0d later events out, the last one not %0.0f ns after it started",
+                       model.next_event - cut_event.index - 1, further, limit_ns - record.start_ns));
+      end
+      cfg.expect_value(ADDR_OVERFLOW + 16'(4 * link), 32'h1, $sformatf("OVERFLOW %0d", link));
+      note($sformatf("cut packet case B: event %0d without link %0d, event %0d with link %0d cut, %0d later events whole, OVERFLOW %0d at 1: %s",
+                     absent_event.index, link, cut_event.index, link, further, link, failures == failures_before ? "pass" : "FAIL"));
     endtask
 
     task test_truncate();
@@ -2576,6 +2837,73 @@ package tumen_bench_pkg;
       next_slot += 8;
     endtask
 
+    // Link L's header carries N+offset and comes first, the other links send N six link cycles later inside the
+    // window. Each of those drops that one packet, so the next event, N+1 on every link, is whole.
+    task wrong_first_header(int offset);
+      event_record first;
+      event_record record;
+      logic [5:0] absent;
+      real limit_ns;
+      int number;
+      int link;
+      int failures_before;
+
+      failures_before = failures;
+      link = random_range(0, LINKS - 1);
+      number = event_number;
+      plan_clear();
+      plan_send[link] = SEND_NUMBER;
+      plan_offset[link] = offset;
+      for (int j = 0; j < LINKS; j++) begin
+        if (j != link) begin
+          plan_delay[j] = (6 - (links.phase[j] - links.phase[link]) + 2) / 4;
+        end
+      end
+      send_event(4, 1, first);
+      plan_clear();
+      send_event(4, 1, record);
+
+      limit_ns = record.start_ns + 4000.0;
+      while (model.next_event <= record.index && $realtime < limit_ns) begin
+        @(negedge port.clk_link);
+      end
+      absent = 6'h3F & ~(6'h1 << link);
+      if (!scoreboard.seen_h0.exists(first.index)) begin
+        fail($sformatf("wrong first header, link %0d with N+%0d: first event %0d not out", link, offset, first.index));
+      end else if (scoreboard.seen_h0[first.index][23:12] != EVENT_BITS'(number + offset)) begin
+        fail($sformatf("wrong first header, link %0d with N+%0d: first event numbered %03h, expected %03h", link, offset,
+                       scoreboard.seen_h0[first.index][23:12], EVENT_BITS'(number + offset)));
+      end
+      if (scoreboard.seen_h1.exists(first.index) && scoreboard.seen_h1[first.index][19:14] != absent) begin
+        fail($sformatf("wrong first header, link %0d with N+%0d: first event absent mask %02h, expected %02h", link, offset,
+                       scoreboard.seen_h1[first.index][19:14], absent));
+      end
+      if (!scoreboard.seen_h0.exists(record.index)) begin
+        fail($sformatf("wrong first header, link %0d with N+%0d: event N+1 (%0d) not out", link, offset, record.index));
+      end else if (scoreboard.seen_h0[record.index][11:4] != POSITIONS) begin
+        fail($sformatf("wrong first header, link %0d with N+%0d: event N+1 carries %0d records, expected %0d from all six links",
+                       link, offset, scoreboard.seen_h0[record.index][11:4], POSITIONS));
+      end
+      if (scoreboard.seen_h1.exists(record.index) && scoreboard.seen_h1[record.index][19:14] != 0) begin
+        fail($sformatf("wrong first header, link %0d with N+%0d: event N+1 absent mask %02h, expected 00", link, offset,
+                       scoreboard.seen_h1[record.index][19:14]));
+      end
+      note($sformatf("wrong first header, link %0d with N+%0d: first event %03h with link %0d alone, event N+1 (%03h) with all six links: %s",
+                     link, offset, EVENT_BITS'(number + offset), link, EVENT_BITS'(number + 1),
+                     failures == failures_before ? "pass" : "FAIL"));
+
+      // a packet left half gathered would shift every later check, so the block starts again from reset
+      if (failures != failures_before) begin
+        stop_background();
+        check_counter_reads();
+        scoreboard_process.kill();
+        reset_everything();
+        start_scoreboard();
+        start_background();
+        next_slot = links.slot_after($realtime + 800.0);
+      end
+    endtask
+
     task test_event_number();
       event_record record;
       int offsets[3];
@@ -2597,6 +2925,11 @@ package tumen_bench_pkg;
         end
         send_event(4, 1, record);
       end
+
+      // a later number in the first header, the queued one in the others
+      wrong_first_header(1);
+      wrong_first_header(5);
+      wrong_first_header(1000);
 
       // late links, then numbers across the wrap
       late_link(4, event_number, '{0, 4095, 2100}, record);
@@ -2928,6 +3261,10 @@ package tumen_bench_pkg;
         links.run();
         uplinks.run();
         cfg.monitor();
+        forever begin
+          @(negedge port.clk_core);
+          collect_macro_violations();
+        end
         begin
           #(watchdog_ns);
           fail($sformatf("watchdog after %0.0f ns: scoreboard %s", watchdog_ns, scoreboard.state));
