@@ -199,27 +199,36 @@ These were found by reasoning, unit benches or the mutant runs after the review,
 Revision 1.1
 ------------
 
-Revision 1.1 (ID 0x7D0C0101, H2[31:29] carrying the packet's uplink count) is made on release 1.0's routed database with spare cells and new metal only (``eco/``). These cases belong to that change.
+Revision 1.1 (ID 0x7D0C0101) is a new layout. It carries the packet's uplink count in H2[31:29] and mends three defects found against the specification after release 1.0. Each mend has a case in the testbench that fails on release 1.0's RTL and passes on revision 1.1's. The figures come from the bench runs of commit 73e1d87.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 40 10 25 25
 
    * - Case
-     - Covered by
+     - Severity
+     - Fix and test
      - State
-   * - Resynthesizing the patched RTL and copying the changed registers' fan-in cones into the database would add cells. The patch must instead be the smallest rectification at existing nets, and it must equal the patched RTL's synthesis register by register.
-     - ``eco/compare.py`` on release 1.0's netlist against the patched synthesis; sign-off's equivalence check on the revision's database against the patched synthesis
-     - passes on the screen: release 1.0's final netlist with the patch applied in memory equals the patched synthesis on every register over 4,096 random vectors (run r20), where the two syntheses differ at 7 registers. Synthesis built H2 twice, so each H2 bit takes two terms, one for the CRC's registered input and one for bank 2's write data. Sign-off's equivalence on the routed revision has not run yet, since no routed trial has passed the stage
-   * - The router moves wires beside the patched nets and may move clock trunks, so a metal-only change can shift the clock tree's latency and the neighbours' delays.
-     - the frozen check (nets rerouted, clock tree cells and sinks), checks/clocks.tcl and sign-off's timing on the revision's database
-     - open: the eight routed trials of r20 had no router marker, but each left two or three new branches over the Metal4 antenna ratio at small spare inputs, so the stage stopped and the frozen check has not run on a routed revision. The stage rerouted 26 to 35 nets per trial, the patched nets, the nets whose inputs were taken and the spares' tie nets
-   * - The new wires' delay is only estimated before routing, so a patch that looks met may miss after routing.
-     - make eco1-timing-before (released extraction on every untouched net, placement estimates at 1, 2 and 4 times the fitted RC on the touched nets) and make eco1-timing-after (the revision's own extraction)
-     - make eco1-timing-before in r20: the terms' slowest path keeps +0.659 ns at the fitted RC and -0.760 ns at twice it, so the estimate may be about 1.5 times short; the whole block stays at +0.066 ns. The routed figures are open
+   * - A packet cut by a full ingest FIFO leaves its event waiting for the dropped words. The builder holds every group that needs the cut link's next word, so the other links' FIFOs fill although they are inside the window, and under back-to-back traffic every later event is cut as well.
+     - serious
+     - The ingest unit ends a cut packet with a trailer marked bad as soon as the FIFO has room. skew run: link j absent from event N with its N+1 header 48 to 88 link cycles late, then nothing more (case A) or ten back-to-back events on all links (case B)
+     - passes: the cut event comes out 241 ns after the other links' last word (bound 2,000 ns) with link j's records a prefix of its packet and its CRC error bit set, every later event whole, OVERFLOW j at 1. On release 1.0's RTL case A never closes and case B gives 93 records with mask 0x3F
+   * - When the first header carries another event number, the other links drain up to that number, so their next packets go too, and event N+1 comes out with that link alone.
+     - serious
+     - A link whose header shows another number in the window drops only that packet, up to its next header. The drain by number stays for links that show no header. event_number run, with N+1, N+5 and N+1000 in the first header
+     - passes: event N+1 carries 240 records with absent mask 0x00 in all three variants. On release 1.0's RTL it carries 40 records with mask 0x3D
+   * - rst_core_n cleared the registers that drive the threshold SRAM at any point of the clk_core cycle, so its enable, write, address, mask or data could move inside its setup time and corrupt the thresholds that must survive the reset.
+     - serious
+     - Those registers, the core register bank and the builder take a copy of the reset that asserts at a clk_core edge. The bench's model of the macro checks every input against the Liberty setup of A_MEN at slow (0.974 ns) and scrambles the word on a violation. reset_core run: 12 core resets, half in the last nanosecond before an edge, during zero suppression and during threshold writes, then all 256 thresholds read back
+     - passes: 452 enabled edges checked, every threshold as written. On release 1.0's RTL the check fails at the first reset and threshold 221 reads back wrong
    * - A CONTROL write that meets a packet's start may take effect from that packet or the next. The packet must be striped over exactly the count in its H2.
-     - striping and one_uplink of the revision's bench: bursts of packets with uplink_count rewritten at random times; every packet's H2[31:29] checked against the uplinks that carry its H0 and the counts written
-     - passes on the patched RTL in all twelve runs (striping: 5 packets met a write in flight; one_uplink: 5), and the same bench fails on release 1.0's RTL on H2[31:29] and ID (make eco1-bench-release10, in CI)
-   * - A register in the patch would need three copies at least 10 um apart and a vote, a clock moved onto a spare flip-flop would change the frozen tree's sinks, and such a flip-flop would be off the scan chains.
-     - the patch uses gates and buffers only; the frozen check keeps the clock tree's cells and sinks
-     - the patch uses gates only (7 AND-OR terms, a spare buffer for accept and six spare multiplexers wired as buffers for the count bits). The frozen check has not run on a routed revision
+     - minor
+     - striping and one_uplink runs: bursts of packets with uplink_count rewritten at random times, every packet's H2[31:29] checked against the uplinks that carry its H0 and the counts written
+     - passes in all twelve runs (striping: 5 packets met a write in flight, one_uplink: 5)
+
+The same change was first tried as a metal-only change of release 1.0's routed database through the spare cells (``eco/``, run r20, at commit 26540ef). None of its eight routed trials passed the stage, because each left two or three new branches over the Metal4 antenna ratio at small spare inputs. The three mends above add flip-flops, which a metal-only change cannot take without spare registers, so revision 1.1 was laid out again instead.
+
+Weaknesses of the bench found with these tests:
+
+- The reset_core run fails on seeds 21, 23 and 24 on both RTL versions, on a packet still coming out at the reset point and a counter read above its final value. The listed seed 4 passes. The cause has not been traced.
+- The macro model checks setup only. The Liberty hold of A_ADDR reaches 0.85 ns and of A_DIN and A_BM about 1.05 ns, which only static timing covers.

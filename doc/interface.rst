@@ -162,7 +162,7 @@ Word alignment
 
 After reset the ingest unit of each link hunts for the word boundary. It locks at the first marker byte 0xA5 that follows four idle bytes (0x3C). Once locked, it checks every word boundary outside a packet: an idle word keeps the lock, a header starts a packet, and any other word drops the lock. The loss is counted in ALIGN_LOSS and the hunt starts again. Inside a packet the 40 channel words and the trailer are taken by count, so data that looks like a marker has no effect. A packet whose trailer does not match the computed CRC is counted in CRC_ERRORS of its link and flagged in the uplink packet.
 
-Each ingest unit holds eight words in an asynchronous FIFO and one more in the FIFO's output register. A word that finds the FIFO full is dropped together with the rest of its packet, the loss is counted in OVERFLOW, and writing resumes at the next header. No FIFO overflows while every link is within the alignment window of the others.
+Each ingest unit holds eight words in an asynchronous FIFO and one more in the FIFO's output register. A word that finds the FIFO full is dropped together with the rest of its packet, the loss is counted in OVERFLOW, and writing resumes at the next header. A packet cut after its header is ended by a trailer marked bad as soon as the FIFO has room, and a word that arrives while that trailer waits is dropped too. The cut packet gives its event the link's records up to the cut and sets the link's bit in the CRC error mask, but is not counted in CRC_ERRORS. No FIFO overflows while every link is within the alignment window of the others.
 
 Fast commands
 -------------
@@ -494,7 +494,7 @@ Changes while traffic runs
 Resets
 ------
 
-Each clock domain has its own active-low reset, asserted asynchronously and released through synchronizers of its own clock. Another domain's reset is synchronized on both assertion and release before it acts, and acts there as a synchronous clear. That clear is the majority of three synchronizers, so that one upset in a synchronizer cannot clear a triplicated pointer. While a domain is in reset no port accepts a transfer into it.
+Each clock domain has its own active-low reset, asserted asynchronously and released through synchronizers of its own clock. The core logic that drives the threshold SRAM and the core register bank take a copy of rst_core_n that asserts at a clk_core edge as well, so that the SRAM's inputs never change inside a cycle and the thresholds survive the reset. Another domain's reset is synchronized on both assertion and release before it acts, and acts there as a synchronous clear. That clear is the majority of three synchronizers, so that one upset in a synchronizer cannot clear a triplicated pointer. While a domain is in reset no port accepts a transfer into it.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +512,7 @@ After either side's reset an ingest FIFO accepts nothing until the next link hea
 
 A reset pulse must last at least 75 ns (three clk_cfg periods) with the clocks running, so that every domain that uses it sees the assertion.
 
-Each domain's register bank keeps a ready level, cleared by the domain's reset and set once the bank is out of reset and sees no request. The register port reads it, synchronized into clk_cfg, three clk_cfg cycles after it takes a request. An access to a domain that is not ready at that point is answered with cfg_err. So is an access in flight when its domain's reset asserts. An access that starts in the first clk_cfg cycle after a reset pin rises, or later, is served normally. The domain ignores a request that is already present when it leaves reset until that request is withdrawn, so no stale write is performed. A reset pulse that ends before the bank has seen the request, which takes about one clk_cfg cycle and two cycles of the domain's clock after cfg_req rises, leaves no trace on the access: it is served after the reset.
+Each domain's register bank keeps a ready level, cleared by the domain's reset and set once the bank is out of reset and sees no request. The register port reads it, synchronized into clk_cfg, three clk_cfg cycles after it takes a request. An access to a domain that is not ready at that point is answered with cfg_err. So is an access in flight when its domain's reset asserts. An access that the bank has taken before its reset asserts may still be answered normally, up to four clk_cfg cycles after the pin falls, and a write answered so is then cleared by the reset. A threshold write is not cleared, and one answered with cfg_err may still have taken effect. An access that starts in the first clk_cfg cycle after a reset pin rises, or later, is served normally. The domain ignores a request that is already present when it leaves reset until that request is withdrawn, so no stale write is performed. A reset pulse that ends before the bank has seen the request, which takes about one clk_cfg cycle and two cycles of the domain's clock after cfg_req rises, leaves no trace on the access: it is served after the reset.
 
 Test modes
 ----------

@@ -224,7 +224,7 @@ The tree aims the midpoint of clk_link's earliest and latest sink at 2.28 ns wit
 Resets
 ------
 
-Each domain has an active-low reset (rst_link_n, rst_core_n, rst_cfg_n). In its domain a reset is asserted asynchronously and released through the three two-stage synchronizers of that domain's clock, so the release is seen two to three cycles after the pin rises.
+Each domain has an active-low reset (rst_link_n, rst_core_n, rst_cfg_n). In its domain a reset is asserted asynchronously and released through the three two-stage synchronizers of that domain's clock, so the release is seen two to three cycles after the pin rises. The thresholds must survive rst_core_n, but the threshold SRAM has no reset and its clock runs on, so an enable, write, address, mask or data input that moved inside its setup time could corrupt a word. The event builder, zero suppression, the core register bank, the read sides of the ingest FIFOs and the core's foreign clear therefore take a second set of three synchronizers without reset, which assert at a clk_core edge one to two cycles after the pin falls.
 
 A domain that uses another domain's reset synchronizes it on both assertion and release and applies it as a synchronous clear. An asynchronous clear inside running logic of another domain would arrive at any point of that domain's cycle. All three copies of a triplicated pointer see the same edge, so a recovery or removal violation upsets them alike and the vote cannot restore them. The foreign reset acts two to three cycles of the receiving clock after it changes at the pin.
 
