@@ -7,7 +7,7 @@ proc fail {message} {
 }
 
 set damage 0
-set expected_id 7D0C0100
+set expected_id 7D0C0101
 while {[string match -* [lindex $argv 0]]} {
   switch -- [lindex $argv 0] {
     -damage {

@@ -51,7 +51,7 @@ if {![info exists ::env(FLOW_HOME)]} {
 }
 set liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set models [lsort [glob -nocomplain $root/tb/models/*.sv]]
-foreach path [list $netlist $liberty $root/checks/scan_shift.sv $root/tb/tumen_upset_pkg.sv {*}$models] {
+foreach path [list $netlist $liberty $root/checks/scan_shift.sv $root/tb/tumen_upset_pkg.sv $root/tb/tumen_macro_pkg.sv {*}$models] {
   if {![file exists $path]} {
     fail "missing $path"
   }
@@ -111,7 +111,7 @@ run $out/cells.log yosys -q -p "read_liberty -ignore_miss_func $liberty; write_v
 set cycles [expr {[llength $scan_flops] + 256}]
 run $out/build.log verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module scan_shift --Mdir $out/obj -j $threads \
-  $root/tb/tumen_upset_pkg.sv {*}$models $root/checks/scan_shift.sv $out/cells.v $netlist
+  $root/tb/tumen_upset_pkg.sv $root/tb/tumen_macro_pkg.sv {*}$models $root/checks/scan_shift.sv $out/cells.v $netlist
 set built [clock milliseconds]
 catch {exec $out/obj/Vscan_shift +cycles=$cycles +expected=[llength $scan_flops] > $out/scan_shift.log 2>@1}
 set finished [clock milliseconds]

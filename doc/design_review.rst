@@ -201,7 +201,7 @@ These were found by reasoning, unit benches or the mutant runs after the review,
 Revision 1.1
 ------------
 
-Revision 1.1 (ID 0x7D0C0101) is a new layout. It carries the packet's uplink count in H2[31:29] and mends three defects found against the specification after release 1.0. Each mend has a case in the testbench that fails on release 1.0's RTL and passes on revision 1.1's. The figures come from the bench runs of commit 73e1d87.
+Revision 1.1 (ID 0x7D0C0101) is a new layout. It carries the packet's uplink count in H2[31:29] and mends three defects found against the specification after release 1.0. Each mend has a case in the testbench that fails on the RTL before the mends (commit 058a643, release 1.0 with the H2 change) and passes after them. The figures come from the bench runs of commit 73e1d87.
 
 .. list-table::
    :header-rows: 1
@@ -214,15 +214,15 @@ Revision 1.1 (ID 0x7D0C0101) is a new layout. It carries the packet's uplink cou
    * - A packet cut by a full ingest FIFO leaves its event waiting for the dropped words. The builder holds every group that needs the cut link's next word, so the other links' FIFOs fill although they are inside the window, and under back-to-back traffic every later event is cut as well.
      - serious
      - The ingest unit ends a cut packet with a trailer marked bad as soon as the FIFO has room. skew run: link j absent from event N with its N+1 header 48 to 88 link cycles late, then nothing more (case A) or ten back-to-back events on all links (case B)
-     - passes: the cut event comes out 241 ns after the other links' last word (bound 2,000 ns) with link j's records a prefix of its packet and its CRC error bit set, every later event whole, OVERFLOW j at 1. On release 1.0's RTL case A never closes and case B gives 93 records with mask 0x3F
+     - passes: the cut event comes out 241 ns after the other links' last word (bound 2,000 ns) with link j's records a prefix of its packet and its CRC error bit set, every later event whole, OVERFLOW j at 1. Before the mends case A never closes and case B gives 93 records with mask 0x3F
    * - When the first header carries another event number, the other links drain up to that number, so their next packets go too, and event N+1 comes out with that link alone.
      - serious
      - A link whose header shows another number in the window drops only that packet, up to its next header. The drain by number stays for links that show no header. event_number run, with N+1, N+5 and N+1000 in the first header
-     - passes: event N+1 carries 240 records with absent mask 0x00 in all three variants. On release 1.0's RTL it carries 40 records with mask 0x3D
+     - passes: event N+1 carries 240 records with absent mask 0x00 in all three variants. Before the mends it carries 40 records with mask 0x3D
    * - rst_core_n cleared the registers that drive the threshold SRAM at any point of the clk_core cycle, so its enable, write, address, mask or data could move inside its setup time and corrupt the thresholds that must survive the reset.
      - serious
      - Those registers, the core register bank and the builder take a copy of the reset that asserts at a clk_core edge. The bench's model of the macro checks every input against the Liberty setup of A_MEN at slow (0.974 ns) and scrambles the word on a violation. reset_core run: 12 core resets, half in the last nanosecond before an edge, during zero suppression and during threshold writes, then all 256 thresholds read back
-     - passes: 452 enabled edges checked, every threshold as written. On release 1.0's RTL the check fails at the first reset and threshold 221 reads back wrong
+     - passes: 452 enabled edges checked, every threshold as written. Before the mends the check fails at the first reset and threshold 221 reads back wrong
    * - A CONTROL write that meets a packet's start may take effect from that packet or the next. The packet must be striped over exactly the count in its H2.
      - minor
      - striping and one_uplink runs: bursts of packets with uplink_count rewritten at random times, every packet's H2[31:29] checked against the uplinks that carry its H0 and the counts written

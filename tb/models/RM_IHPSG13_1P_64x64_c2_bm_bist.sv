@@ -43,43 +43,76 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   // move a pin inside the window.
   localparam realtime SETUP_NS = 0.974;
 
-  realtime enable_change[2] = '{-1.0, -1.0};
-  realtime write_change[2] = '{-1.0, -1.0};
-  realtime read_change[2] = '{-1.0, -1.0};
-  realtime address_change[2] = '{-1.0, -1.0};
-  realtime data_change[2] = '{-1.0, -1.0};
-  realtime mask_change[2] = '{-1.0, -1.0};
+  // last and previous change time of each pin, one entry for each time step
+  realtime enable_last = -1.0;
+  realtime enable_previous = -1.0;
+  realtime write_last = -1.0;
+  realtime write_previous = -1.0;
+  realtime read_last = -1.0;
+  realtime read_previous = -1.0;
+  realtime address_last = -1.0;
+  realtime address_previous = -1.0;
+  realtime data_last = -1.0;
+  realtime data_previous = -1.0;
+  realtime mask_last = -1.0;
+  realtime mask_previous = -1.0;
   logic [5:0] address_seen = '0;
   logic [5:0] address_before = '0;
+  bit reported;
 
-  // last and previous change time of a pin, one entry for each time step
-  function automatic void changed(ref realtime history[2]);
-    if ($realtime != history[0]) begin
-      history[1] = history[0];
-      history[0] = $realtime;
+  function automatic bit in_window(realtime last, realtime previous, realtime edge_time);
+    if (last < edge_time) begin
+      return last > edge_time - SETUP_NS;
     end
+    return previous > edge_time - SETUP_NS && previous < edge_time;
   endfunction
 
-  function automatic bit in_window(realtime history[2], realtime edge_time);
-    if (history[0] < edge_time) begin
-      return history[0] > edge_time - SETUP_NS;
+  always @(A_MEN) begin
+    if ($realtime != enable_last) begin
+      enable_previous = enable_last;
+      enable_last = $realtime;
     end
-    return history[1] > edge_time - SETUP_NS && history[1] < edge_time;
-  endfunction
+  end
 
-  always @(A_MEN) changed(enable_change);
-  always @(A_WEN) changed(write_change);
-  always @(A_REN) changed(read_change);
+  always @(A_WEN) begin
+    if ($realtime != write_last) begin
+      write_previous = write_last;
+      write_last = $realtime;
+    end
+  end
+
+  always @(A_REN) begin
+    if ($realtime != read_last) begin
+      read_previous = read_last;
+      read_last = $realtime;
+    end
+  end
+
   always @(A_ADDR) begin
-    changed(address_change);
+    if ($realtime != address_last) begin
+      address_previous = address_last;
+      address_last = $realtime;
+    end
     address_before = address_seen;
     address_seen = A_ADDR;
   end
-  always @(A_DIN) changed(data_change);
-  always @(A_BM) changed(mask_change);
+
+  always @(A_DIN) begin
+    if ($realtime != data_last) begin
+      data_previous = data_last;
+      data_last = $realtime;
+    end
+  end
+
+  always @(A_BM) begin
+    if ($realtime != mask_last) begin
+      mask_previous = mask_last;
+      mask_last = $realtime;
+    end
+  end
 
   always @(A_MEN or A_WEN or A_BIST_EN) begin
-    tumen_macro_pkg::write_enabled = !A_BIST_EN && A_MEN && A_WEN;
+    reported = tumen_macro_pkg::set_write_enabled(!A_BIST_EN && A_MEN && A_WEN);
   end
 
   // A pin that moves inside the window leaves the addressed words unknown, so they are scrambled.
@@ -89,34 +122,34 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
     edge_time = $realtime;
     moved = "";
     if (!A_BIST_EN) begin
-      if (in_window(enable_change, edge_time)) begin
+      if (in_window(enable_last, enable_previous, edge_time)) begin
         moved = {moved, " A_MEN"};
       end
       if (A_MEN) begin
-        tumen_macro_pkg::enabled_edges++;
+        reported = tumen_macro_pkg::count_enabled_edge();
       end
       if (A_MEN || moved != "") begin
-        if (in_window(write_change, edge_time)) begin
+        if (in_window(write_last, write_previous, edge_time)) begin
           moved = {moved, " A_WEN"};
         end
-        if (in_window(read_change, edge_time)) begin
+        if (in_window(read_last, read_previous, edge_time)) begin
           moved = {moved, " A_REN"};
         end
-        if (in_window(address_change, edge_time)) begin
+        if (in_window(address_last, address_previous, edge_time)) begin
           moved = {moved, " A_ADDR"};
         end
-        if (A_WEN || in_window(write_change, edge_time)) begin
-          if (in_window(data_change, edge_time)) begin
+        if (A_WEN || in_window(write_last, write_previous, edge_time)) begin
+          if (in_window(data_last, data_previous, edge_time)) begin
             moved = {moved, " A_DIN"};
           end
-          if (in_window(mask_change, edge_time)) begin
+          if (in_window(mask_last, mask_previous, edge_time)) begin
             moved = {moved, " A_BM"};
           end
         end
       end
     end
     if (moved != "") begin
-      tumen_macro_pkg::violations.push_back($sformatf(
+      reported = tumen_macro_pkg::report_violation($sformatf(
           "%m: setup of %0.3f ns violated at the A_CLK edge of %0.3f ns by%s (A_MEN %b, A_WEN %b, A_ADDR %0d)",
           SETUP_NS, edge_time, moved, A_MEN, A_WEN, A_ADDR));
       memory[A_ADDR] <= {$urandom, $urandom};
