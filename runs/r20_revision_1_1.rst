@@ -109,3 +109,8 @@ Not done in this run
 --------------------
 
 The routed revision, its extraction, its sign-off and its own checks, and the clean-checkout ``make signoff`` of both configurations, wait for a trial that routes with no marker and no antenna miss.
+
+Outcome
+-------
+
+The revision's function was laid out again together with three mends of the RTL, which add flip-flops (run r21). ``eco/`` and ``signoff/tumen_dc_eco1.toml`` stay in the tree outside the build and CI, and the stages above run at commit 26540ef.

@@ -15,14 +15,17 @@ Release 1.0 adds to run r14 (commit bccf4a9):
 
 After the release, with the flow's stages unchanged: `make ci` runs its steps in three lanes side by side (commit 9451c47), and `flow/spare_eco.tcl` makes a metal-only change through the spares (`make spare-eco`, commit 499ca70). Run r19 patched r17's final database with a trial that keeps the function (five spares on two output ports and one register output, no cell added, moved or resized, ten nets rerouted) and gave SIGNOFF PASS (`runs/r19_metal_only_eco.rst`). CI (`make ci`) passed 9 of 9 steps on a clean clone of 6484906 in 940 s (four threads, with nothing else running; 1,152 s on 3cb4f95 beside the release run's sign-off).
 
-**Revision 1.1 is in progress** (`eco/`, run r20, `runs/r20_revision_1_1.rst`): ID 0x7D0C0101 and the packet's uplink count in H2[31:29], made as a metal-only change of release 1.0's final database, with its own sign-off configuration `signoff/tumen_dc_eco1.toml` (the locked `signoff/tumen_dc_eco1.limits.toml`, equivalence against the patched RTL's synthesis, the layout frozen but for metal, and goals of no cell added, removed, moved or resized). Landed: the patches to the RTL, model, bench and interface document, applied to a copy by `make eco1-src`; the revision's bench passes on the patched RTL and fails on release 1.0's on H2[31:29] and ID (both in CI); the spare-cell patch `eco/spares.tcl` (seven terms on spare a21o cells, accept through a spare buffer and each term's count bit through a spare mux2 of its own cluster), derived with `eco/compare.py` and equal to the patched synthesis on every register over random vectors; its pre-route timing (+0.659 ns on the terms' paths at the fitted RC, -0.760 ns at twice it, the whole block unchanged at +0.066 ns at the fitted RC). On the same build, release 1.0 rebuilt on a new machine gave SIGNOFF PASS with every recorded figure unchanged. Open: none of eight routed trials has passed the stage, which fails on a net over the antenna ratio (each trial had 0 router markers, but two or three new branches of 350 um or more that end on a small spare input broke the Metal4 ratio by 0.2% to 17%; the uplink_count bits run about 1 mm to the terms; jumpers before the detailed route made it fail with 2,243 router violations, and jumpers after it left the same two nets), so the revision's routed timing, sign-off, own checks and clean-checkout `make signoff` have not run, and release 1.1 is not named. The figures in this section come from commit 102f676 and later on the r20 build.
+**Revision 1.1 is in progress** as a new layout: ID 0x7D0C0101, the packet's uplink count in H2[31:29], and three mends of the RTL (a packet cut by a full ingest FIFO now closes its event at once, a first header with another event number drains only its own packet, and the logic that drives the threshold SRAM takes a copy of rst_core_n that asserts at a clk_core edge). The mends and their testbench cases are listed in `doc/design_review.rst`, Revision 1.1. On commit d0160ca the testbench passes all twelve runs (each mend's case fails on the RTL before it), and `make ci` passed 9 of 9 steps on a clean clone in 932 s (four threads). The revision's routed layout, sign-off and own checks have not completed yet, so the figures below are release 1.0's.
+
+The same function was first tried as a metal-only change of release 1.0 through the spare cells (run r20, `runs/r20_revision_1_1.rst`). None of its eight routed trials passed its stage (new branches over the Metal4 antenna ratio at small spare inputs), and the mends need flip-flops. Its patches and scripts (`eco/`, `flow/spare_timing.tcl`, `signoff/tumen_dc_eco1.toml`) stay in the tree outside the build and CI, and run at commit 26540ef (`make eco1-src`, `eco1-bench`, `eco1`, `signoff-run-eco1` there).
 
 Open:
-- A metal-only patch with a spare flip-flop has not been tried; the functional one (revision 1.1) has not yet routed clean.
+- Revision 1.1's layout, sign-off and own checks.
+- A metal-only patch with a spare flip-flop has not been tried.
 - DRC's extra rules and density are not run at this size, and the SRAMs are seen through their abstract only (`doc/integration.rst`, Not run or estimated).
-- The survivor of sign-off's mutant draw in a FIFO's read-side hold, which no port can show (argued in full in `doc/design_review.rst`), and the other weaknesses listed there. Survivor 9 (the link clock controller's shift select) is now caught at the ports by the capture run (30 of 30 over all modules on the r20 build).
+- The two survivors of sign-off's mutant draw on revision 1.1's RTL (mutant 95 in a FIFO's read-side hold, mutant 8 a synchronizer copy without reset), which no port of the RTL can show (argued in full in `doc/design_review.rst`), and the other weaknesses listed there, among them three seeds of the reset_core run that fail on both RTL versions.
 
-Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.6% of lines and 96.4% of branches, 29 of 30 mutants caught over all modules and 19 of 20 in control logic); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; every triplicated group at least 10 um apart; the spare clusters; the own simulations and the hand-off views (all on r18); a metal-only change through the spares (r19).
+Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on revision 1.1's RTL, coverage 97.8% of lines and 96.7% of branches, 29 of 30 judged mutants caught over all modules and 19 of 20 in control logic, commit 73e1d87; on release 1.0 also on the synthesized and final netlists); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; every triplicated group at least 10 um apart; the spare clusters; the own simulations and the hand-off views (all on r18); a metal-only change through the spares (r19).
 
 The RTL was frozen at commit f1d012b. It has changed once since, for review case N6: each asynchronous FIFO publishes its Gray pointer as three copies, each through its own synchronizer, voted after them (commit 1501602), with `tests/async_fifo_tb.sv` failing on the earlier single register.
 
@@ -60,19 +63,17 @@ The tools are the ones installed on the project's machines: Yosys (with `read_sl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, revision 1.1's patches applied and its bench run (and failing on release 1.0's RTL), the descriptor and FIFO upset benches (the FIFO bench also on a twin without the vote, where it must fail), the flow through global placement and stitching with its checks, `signoff run --early` on the stitched database, the spare stage and detailed placement, the floorplan and scan check (also on a damaged copy and on copies below and above the utilization bounds, where it must fail), and the four-state, clock-controller and scan shift simulations (each also on a damaged input); the steps run in three lanes side by side, each step's output printed whole with its time, and the last line counts the steps passed and failed |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the descriptor and FIFO upset benches (the FIFO bench also on a twin without the vote, where it must fail), the flow through global placement and stitching with its checks, `signoff run --early` on the stitched database, the spare stage and detailed placement, the floorplan and scan check (also on a damaged copy and on copies below and above the utilization bounds, where it must fail), and the four-state, clock-controller and scan shift simulations (each also on a damaged input); the steps run in three lanes side by side, each step's output printed whole with its time, and the last line counts the steps passed and failed |
 | `make place` | synthesis, floorplan, macros, pins, scan, power grid, placement, chains, spare cells, detailed placement, reports |
 | `make cts clocks` | clock tree with repair, and the insertion and skew report |
 | `make route gds views` | routing, the ECO on the routed database (two rounds, a last-fixes stage and shift-mode hold), fill, GDS and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, a stand-alone SDC for each mode) |
-| `make signoff` | everything from a clean checkout to GDS for release 1.0 and revision 1.1, then `signoff run` on each and the project's own checks on each database: floorplan and utilization (with its twins below and above the bounds), insertion delay and skew, four-state, clock-controller pulses, scan shift on the final netlist, and the hand-off SDCs read alone in `sta` (with a copy that still sources the sign-off helper, which must fail) |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run` beside the project's own checks on the final database: floorplan and utilization (with its twins below and above the bounds), insertion delay and skew, four-state, clock-controller pulses, scan shift on the final netlist, and the hand-off SDCs read alone in `sta` (with a copy that still sources the sign-off helper, which must fail) |
 | `make check-scan`, `check-occ`, `check-four-state` | the own simulations alone, and with `-damaged` their failing twins |
 | `make test-fifo`, `test-fifo-damaged` | the FIFO unit bench with single upsets, and its twin that must fail |
+| `make signoff-run`, `checks-final` | each half of `make signoff` alone |
 | `make check-handoff`, `check-handoff-damaged` | the hand-off SDCs read alone, and the copy that must fail |
 | `make spare-eco`, `spare-eco-signoff` | a metal-only change through the spare cells on the final database (`flow/spare_eco.tcl`, the patch in `SPARE_ECO_PATCH`, by default the trial in `tests/cases/spare_eco_patch.tcl`), into `build/spare_eco`; then its GDS and `signoff run` on it |
 | `make spare-eco-damaged` | the same stage on a patch that adds a cell and on one that moves a spare by a site, where it must stop |
-| `make eco1-src`, `eco1-bench`, `eco1-bench-release10` | revision 1.1: the `eco/` patches applied to a copy in `build/eco1/src` (stops if one no longer applies), the revision's bench on the patched RTL, and the same bench on release 1.0's RTL, where it must fail on H2[31:29] and ID |
-| `make eco1-synth`, `eco1-timing-before`, `eco1`, `eco1-views`, `eco1-timing-after` | the patched RTL's synthesis (the reference for equivalence), the terms' timing on release 1.0's database before routing, the spare-cell patch `eco/spares.tcl` routed on release 1.0's final database into `build/eco1/flow`, the revision's hand-off views, and the terms' timing at its extraction |
-| `make signoff-run`, `checks-release10`, `signoff-run-eco1`, `checks-eco1` | each half of `make signoff` alone; `make signoff` runs release 1.0's sign-off beside the revision's stages, then the revision's sign-off beside the own checks of both databases |
 
 `THREADS` (default 8) pins the thread count of every tool run. `build/` holds every output and is not committed. `FLOW_DIR` selects the build folder of the flow, and `signoff run ... -D flow=FOLDER` judges it.
 
