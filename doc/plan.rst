@@ -159,7 +159,7 @@ Triplication
 
 Pointers, state machines, the fast-command counters, the lost-event counter and the configuration registers are triplicated. Each copy loads from the vote of all three every cycle, so an upset is scrubbed at the next edge, and these registers are never clock-gated. Each voter flags a disagreement, which sets a sticky bit and counts in the voter register of its domain (LINK_VOTER, CORE_VOTER, CFG_VOTER).
 
-Each domain has three reset synchronizers, one for each copy, so that an upset in a synchronizer resets one copy only and the vote restores it. A foreign reset that clears triplicated registers is synchronized three times in the same way. Each asynchronous FIFO publishes its Gray pointer in three copies, each staged, held and synchronized on its own and voted after the synchronizers, and halts each side by three flags, one for each reset copy.
+Each domain has three reset synchronizers, one for each copy, so that an upset in a synchronizer resets one copy only and the vote restores it. The core domain's second set, which asserts at a clk_core edge (section Resets), is triplicated in the same way. A foreign reset that clears triplicated registers is synchronized three times in the same way. Each asynchronous FIFO publishes its Gray pointer in three copies, each staged, held and synchronized on its own and voted after the synchronizers, and halts each side by three flags, one for each reset copy.
 
 Synthesis keeps the copies apart with keep attributes. The first published copy is staged in the FIFO's own ``wr_staged`` or ``rd_staged`` register, which has no keep of its own in the RTL; without one, synthesis folded it into the staged register of the third copy, so that one flip-flop fed two of the three published copies (104 pointer bits in all). flow/synth.tcl therefore holds those registers too, and writes the list of triplicated groups, found by name in the netlist: one group for each stage and bit, with its three copies. The four kinds are the ``copy_a``, ``copy_b`` and ``copy_c`` registers of ``tmr_reg``, the reset synchronizers (``reset_copy``, ``foreign_reset``), the FIFO halt flags (``wr_halt``, ``rd_halt``) and the published FIFO pointers (``wr_publish``, ``rd_publish``) with their staged registers and synchronizer stages. Synthesis stops on an incomplete group.
 
