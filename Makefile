@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 FLOW_DIR ?= build/flow
-CORE_SIZE ?= 2501.76 1942.92
+CORE_SIZE ?= 2501.76 1950.48
 MODES := func shift capture
 
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)

@@ -17,7 +17,7 @@ lassign $::env(CORE_SIZE) core_width core_height
 set core_width [expr {round($core_width / 0.48) * 0.48}]
 set core_height [expr {round($core_height / 3.78) * 3.78}]
 set margin_x 5.28
-set margin_y 7.56
+set margin_y 3.78
 initialize_floorplan \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
