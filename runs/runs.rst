@@ -195,3 +195,12 @@ One row per run that reached a stage. ``signoff.csv`` holds the figures of r18 (
      - release 1.0: 0 router markers, DRC clean (main rules), LVS clean
      - 1.264
      - r20_revision_1_1.rst
+   * - r21
+     - revision 1.1 (mended RTL): clean checkout of d0160ca to GDS, sign-off and own checks in one invocation (6,532 s); SIGNOFF PASS, own floorplan check failed on utilization (52.01% on the old core)
+     - +0.082
+     - 0
+     - +0.033
+     - 0
+     - 0 router markers, DRC clean (main rules), LVS clean
+     - 1.272
+     - r21_revision_1_1_layout.rst
