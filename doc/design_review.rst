@@ -74,7 +74,7 @@ Each finding names the testbench run (a +test= value) or flow run that will cove
      - moderate
      - The copies of one bit are placed at least 10 um apart.
      - placement check
-     - passes on the final database of r18 (release 1.0; r17 read the same) for every triplicated group, of four kinds found by name: 619 tmr_reg register bits (nearest 10.1 um), 10 reset synchronizer stages (10.3 um), 2 FIFO halt flags (10.3 um) and 416 published FIFO pointer bits with their staged registers and synchronizer stages (10.1 um). Synthesis lists the groups and stops on an incomplete one; placement, both ECO rounds and the last fixes push apart and lock them, and the shift-mode hold stage keeps them locked. checks/floorplan.tcl counts each kind on its own and fails on an incomplete group or a pair under 10 um: it failed r14's database (reset synchronizers 3.8 um, halt flags 3.9 um, published pointers 255 pairs under 10 um and 104 incomplete groups) and fails a damaged copy with one reset synchronizer copy and one published pointer copy on a sibling (make check-floorplan-damaged).
+     - passes on the final database of r22 (revision 1.1) for every triplicated group, of four kinds found by name: 631 tmr_reg register bits (nearest 10.3 um), 12 reset synchronizer stages (12.6 um), 3 FIFO halt flags (13.5 um) and 416 published FIFO pointer bits with their staged registers and synchronizer stages (10.3 um). Synthesis lists the groups and stops on an incomplete one; placement, both ECO rounds and the last fixes push apart and lock them, and the shift-mode hold stage keeps them locked. checks/floorplan.tcl counts each kind on its own and fails on an incomplete group or a pair under 10 um: it failed r14's database (reset synchronizers 3.8 um, halt flags 3.9 um, published pointers 255 pairs under 10 um and 104 incomplete groups) and fails a damaged copy with one reset synchronizer copy and one published pointer copy on a sibling (make check-floorplan-damaged).
    * - R11
      - The clk_link window of 2.1 to 2.7 ns holds at one corner only. Delays scale by about 0.72 to typical and 0.52 to fast, so a tree of 2.4 ns at slow reads about 1.25 ns at fast.
      - moderate

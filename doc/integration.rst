@@ -3,7 +3,7 @@ Tumen-DC integration
 
 Tumen-DC is handed to chip integration as the hard block ``tumen_dc``, placed and routed flat with its nine SRAM macros inside. It connects to the chip through signal pins on its four edges and supply pins on TopMetal2, and it is timed in functional, scan shift and at-speed capture modes. Its ports, packets and registers are specified in *Tumen-DC interface*, and its design, clocking and floorplan in *Tumen-DC design*.
 
-The targets below are the specification's. Measured values come from the routed block of run r18, release 1.0 (see ``runs/``), whose views ``make views`` writes; its database is byte for byte that of the release candidate r17.
+The targets below are the specification's. Measured values come from the routed block of run r22, revision 1.1 (see ``runs/``), whose views ``make views`` writes.
 
 Views
 -----
@@ -166,7 +166,7 @@ The insertion delay of each clock is measured from the clock pin of the block to
      -
      -
 
-Measured on the routed block with extracted parasitics (run r18, ``checks/clocks.tcl``; r17 read the same). In shift mode clk_link and clk_core reach only the controllers' six registers each, since the muxes give every other register scan_clk. In capture mode scan_clk reaches the clk_cfg registers.
+Measured on the routed block with extracted parasitics (run r22, ``checks/clocks.tcl``). In shift mode clk_link and clk_core reach only the controllers' six registers each, since the muxes give every other register scan_clk. In capture mode scan_clk reaches the clk_cfg registers.
 
 .. list-table::
    :header-rows: 1
@@ -181,68 +181,67 @@ Measured on the routed block with extracted parasitics (run r18, ``checks/clocks
      - Fast: min / mean / max, skew
    * - clk_link
      - func
-     - 4148
-     - 2.248 / 2.328 / 2.590
-     - 0.341
-     - 1.444 / 1.497 / 1.683, 0.239
-     - 0.986 / 1.025 / 1.163, 0.177
+     - 4166
+     - 2.260 / 2.333 / 2.512
+     - 0.253
+     - 1.454 / 1.511 / 1.632, 0.178
+     - 0.992 / 1.043 / 1.128, 0.136
    * - clk_core
      - func
-     - 7255
-     - 2.069 / 2.168 / 2.504
-     - 0.435
-     - 1.324 / 1.389 / 1.627, 0.302
-     - 0.896 / 0.947 / 1.122, 0.226
+     - 7282
+     - 2.028 / 2.142 / 2.435
+     - 0.408
+     - 1.293 / 1.377 / 1.563, 0.270
+     - 0.873 / 0.943 / 1.066, 0.193
    * - clk_cfg
      - func
      - 241
-     - 2.049 / 2.098 / 2.126
-     - 0.077
-     - 1.340 / 1.367 / 1.388, 0.048
-     - 0.928 / 0.948 / 0.964, 0.035
+     - 2.037 / 2.070 / 2.088
+     - 0.051
+     - 1.319 / 1.347 / 1.364, 0.045
+     - 0.908 / 0.933 / 0.947, 0.039
    * - clk_link
      - shift
      - 6
-     - 2.312 / 2.312 / 2.312
-     - 0.000
-     - 1.457 / 1.457 / 1.457, 0.000
-     - 0.994 / 0.994 / 0.994, 0.000
+     - 2.307 / 2.308 / 2.308
+     - 0.001
+     - 1.454 / 1.454 / 1.454, 0.001
+     - 0.992 / 0.993 / 0.993, 0.001
    * - clk_core
      - shift
      - 6
-     - 2.193 / 2.194 / 2.194
+     - 2.194 / 2.194 / 2.195
      - 0.001
-     - 1.383 / 1.383 / 1.383, 0.001
-     - 0.945 / 0.945 / 0.945, 0.001
+     - 1.383 / 1.383 / 1.384, 0.001
+     - 0.944 / 0.945 / 0.945, 0.001
    * - scan_clk
      - shift
-     - 11632
-     - 1.918 / 2.030 / 2.353
-     - 0.435
-     - 1.225 / 1.302 / 1.528, 0.302
-     - 0.834 / 0.895 / 1.060, 0.226
+     - 11677
+     - 1.886 / 2.027 / 2.294
+     - 0.408
+     - 1.199 / 1.306 / 1.470, 0.270
+     - 0.813 / 0.902 / 1.019, 0.206
    * - clk_link
      - capture
-     - 4148
-     - 2.248 / 2.328 / 2.590
-     - 0.341
-     - 1.444 / 1.497 / 1.683, 0.239
-     - 0.986 / 1.025 / 1.163, 0.177
+     - 4166
+     - 2.260 / 2.333 / 2.512
+     - 0.253
+     - 1.454 / 1.511 / 1.632, 0.178
+     - 0.992 / 1.043 / 1.128, 0.136
    * - clk_core
      - capture
-     - 7255
-     - 2.069 / 2.168 / 2.504
-     - 0.435
-     - 1.324 / 1.389 / 1.627, 0.302
-     - 0.896 / 0.947 / 1.122, 0.226
+     - 7282
+     - 2.028 / 2.142 / 2.435
+     - 0.408
+     - 1.293 / 1.377 / 1.563, 0.270
+     - 0.873 / 0.943 / 1.066, 0.193
    * - scan_clk
      - capture
      - 241
-     - 2.056 / 2.105 / 2.134
-     - 0.077
-     - 1.341 / 1.369 / 1.389, 0.048
-     - 0.932 / 0.951 / 0.967, 0.035
-
+     - 2.044 / 2.076 / 2.095
+     - 0.051
+     - 1.320 / 1.348 / 1.365, 0.045
+     - 0.912 / 0.936 / 0.950, 0.039
 
 clk_link comes from the root that also clocks the receiver and serializer macros. The insertion window of the block stands for the internal clock delay of those macros, so the chip tree must bring the root to the clk_link pin of the block with the same delay as to the clock pins of the macros. The gates and muxes of the clock controllers sit inside the block at its clock roots and are part of the insertion delay. clk_core, clk_cfg and scan_clk are asynchronous to clk_link and to each other.
 
@@ -273,7 +272,7 @@ Power
 
 The supply pins VDD and VSS are on TopMetal2, on horizontal straps across the block. The chip grid connects to them on TopMetal2. The SRAM array supply is joined to VDD inside the block.
 
-The block takes a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal2 pins held at the ideal supply, with the activity of the sustained workload. Run r18 read 0.33% (3.96 mV) on VDD and 0.22% (2.59 mV) on VSS at 118.0 mW at the typical corner. The drop of the chip grid up to these pins adds to this share and must be budgeted at chip level.
+The block takes a static IR drop of at most 3% of the supply on each rail, measured from its TopMetal2 pins held at the ideal supply, with the activity of the sustained workload. Run r22 read 0.27% (3.23 mV) on VDD and 0.16% (1.94 mV) on VSS at 118.0 mW at the typical corner. The drop of the chip grid up to these pins adds to this share and must be budgeted at chip level.
 
 Reset and test sequencing
 -------------------------
@@ -343,29 +342,29 @@ test_mode selects scan_clk at the clock muxes of clk_link, clk_core and clk_cfg,
      - clk_cfg
      - 237
      - 237
-   * - 1 to 6
+   * - 1 to 7
      - clk_core
-     - 1,022
-     - 6,132
-   * - 7
-     - clk_core
-     - 1,016
-     - 1,016
-   * - 8 to 11
+     - 1,025
+     - 7,175
+   * - 8 to 10
      - clk_link
-     - 1,026
-     - 4,104
+     - 1,031
+     - 3,093
+   * - 11
+     - clk_link
+     - 1,029
+     - 1,029
    * - all
      -
      -
-     - 11,489
+     - 11,534
 
-Chain i runs from scan_in[i] to scan_out[i] (run r18). A shift of the longest chain takes 1,026 scan_clk cycles, 41.0 us at 25 MHz. The 126 spare flip-flops are off the chains. The chains are stitched after placement (``flow/chains.tcl``), and their order is in the build's ``reports/chains.txt``, not in a committed file.
+Chain i runs from scan_in[i] to scan_out[i] (run r22). A shift of the longest chain takes 1,031 scan_clk cycles, 41.2 us at 25 MHz. The 126 spare flip-flops are off the chains. The chains are stitched after placement (``flow/chains.tcl``), and their order is in the build's ``reports/chains.txt``, not in a committed file.
 
 Spare cells
 ~~~~~~~~~~~
 
-The block carries 63 clusters of spare cells (runs r16 to r18), each with two inverters, a NAND2, a NOR2, an a21o, a mux2, a buf_2, two scan flip-flops with reset and three tie-low cells, on a grid of 223.1 um over the standard-cell area: 13,488 um2 in all. Their inputs are tied low and their outputs are open. The flip-flops are held in reset and are on the clock tree of their region's domain (42 clusters on clk_core, 19 on clk_link, 2 on clk_cfg), off the scan chains. A logic change to the block can use them with new metal only, as described in *Tumen-DC design*, section Spare cells; ``flow/spare_eco.tcl`` (``make spare-eco``) wires a patch through them, and a trial patch on the routed block signed off (run r19). They are named ``spare_<cluster>_<role>`` in the netlist.
+The block carries 63 clusters of spare cells (runs r16 to r22), each with two inverters, a NAND2, a NOR2, an a21o, a mux2, a buf_2, two scan flip-flops with reset and three tie-low cells, on a grid of 223.1 um over the standard-cell area: 13,488 um2 in all. Their inputs are tied low and their outputs are open. The flip-flops are held in reset and are on the clock tree of their region's domain (42 clusters on clk_core, 19 on clk_link, 2 on clk_cfg), off the scan chains. A logic change to the block can use them with new metal only, as described in *Tumen-DC design*, section Spare cells; ``flow/spare_eco.tcl`` (``make spare-eco``) wires a patch through them, and a trial patch on the routed block signed off (run r19). They are named ``spare_<cluster>_<role>`` in the netlist.
 
 Not run or estimated
 ~~~~~~~~~~~~~~~~~~~~

@@ -434,7 +434,7 @@ The outline follows from a utilization of 51.5% to 52%, counted as standard cell
 
 The growth from placement to the routed database is 0.077 mm2, most of it in the clock tree (0.063 mm2 with buf_4 leaves, against 0.113 mm2 when the tree builder chose buf_16 for every leaf). The core of runs r10 to r14 was 2,486.40 x 1,931.58 um (5,180 sites by 511 rows), 4.803 mm2 with an aspect of 1.287:1, and the routed design of run r10 read 51.90%.
 
-The spare clusters and the first published copy's staged register that synthesis now keeps for each FIFO pointer bit (104 flip-flops) add about 0.02 mm2. A trial on a core of 2,498.88 x 1,939.14 um (run r15) placed 2.439 mm2 of cells and macros, against 2.416 mm2 for r14 at the same stage, so with r14's growth of 0.077 mm2 to the routed database about 2.516 mm2 was expected. At 51.75% that asks for a core of 4.862 mm2, but the die, which adds the margins, must stay within the goal of 4.92 mm2. The core is therefore 2,501.76 x 1,942.92 um (5,212 sites by 514 rows), 4.861 mm2 with an aspect of 1.288:1, in a die of 2,512.32 x 1,958.04 um, 4.919 mm2; the expected utilization is 51.8%, and run r16 read 51.82%. The core margins are 5.28 um at the sides and 7.56 um at the top and bottom, whole sites and rows that hold only the pins (up to run r14 the die was 2,496.96 x 1,946.70 um, 4.861 mm2). Across the core, two banks and the spine take 1,501 um, which leaves 1,001 um for the outer halos and the two strips. Down it, four banks and the threshold SRAM take 943 um, which leaves 1,000 um for halos, the two channels and the central band. The first estimate of 0.86 mm2 of cells gave a core of 2,290 x 1,780 um, on which the first placement read 58.2% (run r01).
+The spare clusters and the first published copy's staged register that synthesis now keeps for each FIFO pointer bit (104 flip-flops) add about 0.02 mm2. A trial on a core of 2,498.88 x 1,939.14 um (run r15) placed 2.439 mm2 of cells and macros, against 2.416 mm2 for r14 at the same stage, so with r14's growth of 0.077 mm2 to the routed database about 2.516 mm2 was expected. At 51.75% that asks for a core of 4.862 mm2, but the die, which adds the margins, must stay within the goal of 4.92 mm2. The die is therefore 2,512.32 x 1,958.04 um, 4.919 mm2. The core margins are 5.28 um at the sides and 3.78 um at the top and bottom, whole sites and rows that hold only the 0.72 um pins, which leaves a core of 2,501.76 x 1,950.48 um (5,212 sites by 516 rows), 4.880 mm2 with an aspect of 1.283:1. Revision 1.1's mends added about 0.008 mm2 of routed cells, which read 52.01% on the earlier core of 514 rows between margins of two rows (run r21). On the present core run r22 read 51.79%. Across the core, two banks and the spine take 1,501 um, which leaves 1,001 um for the outer halos and the two strips. Down it, four banks and the threshold SRAM take 943 um, which leaves 1,000 um for halos, the two channels and the central band. The first estimate of 0.86 mm2 of cells gave a core of 2,290 x 1,780 um, on which the first placement read 58.2% (run r01).
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. ``signoff.csv`` holds the figures of r18 (release 1.0) as ``signoff run --record`` wrote them, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` (with ``QT_QPA_PLATFORM=offscreen``) draws the final database of r18, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
+One row per run that reached a stage. ``signoff.csv`` holds the figures of r22 (revision 1.1) as ``signoff run --record`` wrote them, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` (with ``QT_QPA_PLATFORM=offscreen``) draws the final database of r22, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +204,12 @@ One row per run that reached a stage. ``signoff.csv`` holds the figures of r18 (
      - 0 router markers, DRC clean (main rules), LVS clean
      - 1.272
      - r21_revision_1_1_layout.rst
+   * - r22
+     - revision 1.1: clean checkout of 7482375 (core two rows taller) to GDS, sign-off and own checks in one invocation (6,192 s); SIGNOFF PASS and every own check passing
+     - +0.190
+     - 0
+     - +0.009
+     - 0
+     - 0 router markers, DRC clean (main rules), LVS clean
+     - 1.271
+     - r22_revision_1_1.rst
