@@ -170,7 +170,7 @@ These were found by reasoning, unit benches or the mutant runs after the review,
    * - Mutant 95 of sign-off's mutant draw survives the bench: stage_b of uplink 2's rd_running synchronizer inverted (uplink[2].u_uplink.u_fifo.u_sync_rd_running), so that the FIFO's published read pointer stays frozen for the whole read-side stop instead of five clk_link cycles after it, and loads 0 at the first clk_link edge after the stop ends.
      - No port can show it. Only the write side sees the published read pointer, through its synchronizers, and it uses it only for the full flag, which feeds only the packer, and for the storage write enable, which needs a push. The three copies are frozen and released together, so CORE_VOTER does not move. During a link reset the writer is held in its clear from two core edges after the reset (at most 17.4 ns), before the original's freeze ends (31.25 ns), and a core reset holds it in reset. After a link reset the writer's clear ends two core edges after the link reset synchronizer releases, and the read side loads 0 at the third link edge after it (18.75 ns), which the writer sees two core edges later, so the writer sees a stale pointer for at most three core cycles. In that window it can be refused as full with nothing written (old read position 8, as the FIFO unit bench shows with the mutation applied by hand). The packer is held by the same clear, takes a descriptor no earlier than the first cycle after it, and pushes H0 only once H1, H2 and three data words or the whole packet have come through its read pipeline: in all twelve runs its first push came exactly 8 core cycles after it took a descriptor, so the stale full flag is never consulted. After a core reset the descriptor queue is empty for well over 100 core cycles (one link packet takes 1,050 ns). In capture mode a reset leaves the published pointers as they were, and in shift mode the state is arbitrary. Port traces (every change of up_data, cfg_ack, cfg_err, cfg_rdata and scan_out with its time) were identical over the twelve runs with the mutation in uplink 2's FIFO and in all six uplink FIFOs. In reset_link uplink 2 was refused twice (21,686.2 and 21,694.9 ns) and the packer's first push still came at 21,755.7 ns, 8 cycles after it took the descriptor. Sign-off's count stays at 19 of 20 in control logic.
    * - Mutant 9 of sign-off's mutant draw (runs r17 and r18) survived the bench: the select of the link clock controller's output mux held at 0 (rtl/clock_mux.sv, u_occ_link.u_mux), so that clk_link never takes scan_clk in shift.
-     - The capture run now ends in shift mode with a link reset, toggles every scan_in at each falling scan_clk edge, and requires up_data to leave zero within 1,200 scan_clk cycles of the reset's release and to change only at rising scan_clk edges. The RTL loads the idle byte at the first scan_clk edge. In the netlist the toggling scan_in reaches the uplink flip-flops once scan_clk has run longer than the longest chain (1,026 flip-flops, the 48 up_data flip-flops at positions 583 to 983 of chain 11 in the placed build), so the check reads no chain contents. The mutant fails it ("up_data still zero 1200 scan_clk cycles after the link reset"), and sign-off's draw catches 30 of 30. The check passes on the RTL and, in sign-off's gate simulation, on the synthesized netlist and the scan-stitched placed netlist. A later floorplan with a chain longer than 1,200 flip-flops needs a larger limit in the task. The controller-pulse check (make check-occ) also fails on it, applied by hand to r18's synthesized netlist.
+     - The capture run now ends in shift mode with a link reset, toggles every scan_in at each falling scan_clk edge, and requires up_data to leave zero within 1,200 scan_clk cycles of the reset's release and to change only at rising scan_clk edges. The RTL loads the idle byte at the first scan_clk edge. In the netlist the toggling scan_in reaches the uplink flip-flops once scan_clk has run longer than the longest chain (1,031 flip-flops in r22), so the check reads no chain contents. The mutant fails it ("up_data still zero 1200 scan_clk cycles after the link reset"), and sign-off's draw catches 30 of 30. The check passes on the RTL and, in sign-off's gate simulation, on the synthesized netlist and the scan-stitched placed netlist. A later floorplan with a chain longer than 1,200 flip-flops needs a larger limit in the task. The controller-pulse check (make check-occ) also fails on it, applied by hand to r18's synthesized netlist.
    * - Mutant 8 of sign-off's mutant draw on revision 1.1's RTL survives the bench: the reset of stage_b removed in copy 1 of link 5's published read pointer synchronizer (link[5].u_ingest.u_fifo.rd_publish[1].u_sync).
      - No port of the RTL can show it. The stage takes stage_a, which the same reset holds at zero, at the first clk_link edge, so the copy differs from the other two only until that edge: inside a functional reset pulse, which lasts at least 75 ns with the clocks running, or up to the first pulse after a reset in capture mode. The vote of the three copies masks one copy, and the FIFO's disagreement flag counts only a split seen in two successive cycles, so LINK_VOTER does not move either. The scan chains that would show the stage in shift mode exist only in the netlist. The mutant is left standing, and sign-off's count passes its bar (29 of the 30 judged mutants caught over all modules and 19 of 20 in control logic, commit 73e1d87).
    * - A link that stops inside a packet holds the event builder until its next header; there is no time-out inside a packet.

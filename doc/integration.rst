@@ -80,7 +80,7 @@ The SRAMs are timed from the kit's Liberty at every corner. Extraction sees them
 Outline and pins
 ----------------
 
-The core is 2,501.76 x 1,942.92 um (aspect 1.288:1) inside a die of 2,512.32 x 1,958.04 um (4.919 mm2), set from the measured cell area. The LEF gives the outline and the pins.
+The core is 2,501.76 x 1,950.48 um (aspect 1.283:1) inside a die of 2,512.32 x 1,958.04 um (4.919 mm2), set from the measured cell area. The LEF gives the outline and the pins.
 
 .. list-table::
    :header-rows: 1

@@ -55,6 +55,19 @@ The floorplan check passed every item, among them:
 
 ``signoff/pending`` is empty, and ``runs/signoff.csv`` is the one that this run's ``--record`` wrote.
 
+Release run
+-----------
+
+From the project's root at commit e6ad4f1, which differs from 7482375 only in documents and run records, ``signoff run signoff/tumen_dc.toml --release -D flow=<r22's build>/flow`` judged r22's database against the committed ``runs/signoff.csv``:
+
+::
+
+  PASS  lock         2 of 2 items passed
+  PASS  slack        57 of 57 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS tumen_dc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Stages
 ------
 

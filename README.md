@@ -6,48 +6,46 @@ Tumen-DC is the event data concentrator core of a calorimeter front-end readout 
 
 ## Status
 
-**Release 1.0 is commit 189211d, run r18** (`runs/r18_release_1_0.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of that commit with an empty build folder and an empty HOME, in one invocation from synthesis to the last own check (10,593 s). **`signoff run` gave SIGNOFF PASS** (28 checks) in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, as at a release, and density is not checked) and LVS clean. Every own check passed on the same database in the same invocation: the floorplan check (utilization 51.83%, every triplicated group at least 10 um apart, every spare cluster) and its twins below and above the utilization bounds, insertion delay and skew for each domain, mode and corner, scan shift on the final netlist, four-state, clock-controller pulses, and the stand-alone reads of the hand-off SDCs with their failing copy. `signoff/pending` is empty. `signoff run signoff/tumen_dc.toml --release` on r18's database, from the project's root, also gave SIGNOFF PASS (30 checks, the lock and the record among them, nothing open). The figures below, `runs/signoff.csv`, `runs/images/routed.png`, the hand-off views and the clock table of `doc/integration.rst` come from r18. Its databases equal those of the release candidate r17 (commit 3418a32, whose flow inputs are the same) stage by stage, and so do its figures.
+**Revision 1.1 is signed off at commit 7482375, run r22** (`runs/r22_revision_1_1.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of that commit with an empty build folder and an empty HOME, in one invocation from synthesis to the last own check (6,192 s). **`signoff run` gave SIGNOFF PASS** (29 checks, the lock among them) in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, and density is not checked) and LVS clean. Every own check passed on the same database in the same invocation: the floorplan check (utilization 51.79%, every triplicated group at least 10 um apart, every spare cluster) and its twins below and above the utilization bounds, insertion delay and skew for each domain, mode and corner, scan shift on the final netlist, four-state, clock-controller pulses, and the stand-alone reads of the hand-off SDCs with their failing copy. `signoff/pending` is empty. `signoff run signoff/tumen_dc.toml --release` on r22's database, from the project's root at commit e6ad4f1, also gave SIGNOFF PASS (30 checks, the lock and the record among them, nothing open). The figures below, `runs/signoff.csv`, `runs/images/routed.png`, the hand-off views and the clock table of `doc/integration.rst` come from r22.
 
-Release 1.0 adds to run r14 (commit bccf4a9):
-- every triplicated register held at least 10 um apart, not only the `tmr_reg` copies: synthesis lists 1,047 groups of four kinds (619 `tmr_reg` register bits, 10 reset synchronizer stages, 2 FIFO halt flags, 416 published FIFO pointer bits with their staged registers and synchronizer stages), placement and every ECO stage hold them apart, and `checks/floorplan.tcl` counts each kind on its own (nearest 10.1 um for registers and pointers, 10.3 um for reset synchronizers and halt flags). Synthesis had folded the staged register of each FIFO's first published pointer copy into the third copy's (104 bits), so that one flip-flop fed two published copies; it now keeps them. The check fails on r14's database and on a damaged copy, item by item.
-- 63 spare clusters (756 cells, 13,488 um2, about 1% of the standard-cell area) placed after global placement for metal-only changes, derived in `doc/plan.rst`.
-- the outline set again for them: core 2,501.76 x 1,942.92 um, die 4.919 mm2.
-
-After the release, with the flow's stages unchanged: `make ci` runs its steps in three lanes side by side (commit 9451c47), and `flow/spare_eco.tcl` makes a metal-only change through the spares (`make spare-eco`, commit 499ca70). Run r19 patched r17's final database with a trial that keeps the function (five spares on two output ports and one register output, no cell added, moved or resized, ten nets rerouted) and gave SIGNOFF PASS (`runs/r19_metal_only_eco.rst`). CI (`make ci`) passed 9 of 9 steps on a clean clone of 6484906 in 940 s (four threads, with nothing else running; 1,152 s on 3cb4f95 beside the release run's sign-off).
-
-**Revision 1.1 is in progress** as a new layout: ID 0x7D0C0101, the packet's uplink count in H2[31:29], and three mends of the RTL (a packet cut by a full ingest FIFO now closes its event at once, a first header with another event number drains only its own packet, and the logic that drives the threshold SRAM takes a copy of rst_core_n that asserts at a clk_core edge). The mends and their testbench cases are listed in `doc/design_review.rst`, Revision 1.1. On commit d0160ca the testbench passes all twelve runs (each mend's case fails on the RTL before it), and `make ci` passed 9 of 9 steps on a clean clone in 932 s (four threads). The revision's routed layout, sign-off and own checks have not completed yet, so the figures below are release 1.0's.
+Revision 1.1 (ID 0x7D0C0101) is a new layout of release 1.0 (commit 189211d, run r18, `runs/r18_release_1_0.rst`) with:
+- the packet's uplink count in H2[31:29], covered by the trailer CRC;
+- three mends of the RTL, each with a testbench case that fails before it (`doc/design_review.rst`, Revision 1.1): a packet cut by a full ingest FIFO now closes its event at once with the link's records up to the cut, a first header with another event number drains only its own packet, and the logic that drives the threshold SRAM takes a copy of rst_core_n that asserts at a clk_core edge, so that the thresholds survive the reset;
+- the core two rows taller in the same 4.919 mm2 die (top and bottom margins of one row), since the mends' cells put the old core at 52.01% (run r21, `runs/r21_revision_1_1_layout.rst`).
 
 The same function was first tried as a metal-only change of release 1.0 through the spare cells (run r20, `runs/r20_revision_1_1.rst`). None of its eight routed trials passed its stage (new branches over the Metal4 antenna ratio at small spare inputs), and the mends need flip-flops. Its patches and scripts (`eco/`, `flow/spare_timing.tcl`, `signoff/tumen_dc_eco1.toml`) stay in the tree outside the build and CI, and run at commit 26540ef (`make eco1-src`, `eco1-bench`, `eco1`, `signoff-run-eco1` there).
 
+CI (`make ci`) passed 9 of 9 steps on a clean clone of d0160ca in 932 s (four threads, beside a clean layout run). Later commits change the outline, which CI's flow steps read, and documents.
+
 Open:
-- Revision 1.1's layout, sign-off and own checks.
 - A metal-only patch with a spare flip-flop has not been tried.
 - DRC's extra rules and density are not run at this size, and the SRAMs are seen through their abstract only (`doc/integration.rst`, Not run or estimated).
-- The two survivors of sign-off's mutant draw on revision 1.1's RTL (mutant 95 in a FIFO's read-side hold, mutant 8 a synchronizer copy without reset), which no port of the RTL can show (argued in full in `doc/design_review.rst`), and the other weaknesses listed there, among them three seeds of the reset_core run that fail on both RTL versions.
+- The two survivors of sign-off's mutant draw (mutant 95 in a FIFO's read-side hold, mutant 8 a synchronizer copy without reset), which no port of the RTL can show (argued in full in `doc/design_review.rst`), and the other weaknesses listed there, among them three seeds of the reset_core run that fail on both RTL versions.
+- Hold at the fast corner is met by +0.009 ns only (r22).
 
-Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on revision 1.1's RTL, coverage 97.8% of lines and 96.7% of branches, 29 of 30 judged mutants caught over all modules and 19 of 20 in control logic, commit 73e1d87; on release 1.0 also on the synthesized and final netlists); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; every triplicated group at least 10 um apart; the spare clusters; the own simulations and the hand-off views (all on r18); a metal-only change through the spares (r19).
+Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.8% of lines and 96.7% of branches, 29 of 30 judged mutants caught over all modules and 19 of 20 in control logic); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; every triplicated group at least 10 um apart; the spare clusters; the own simulations and the hand-off views (all on r22); a metal-only change through the spares on release 1.0 (r19).
 
-The RTL was frozen at commit f1d012b. It has changed once since, for review case N6: each asynchronous FIFO publishes its Gray pointer as three copies, each through its own synchronizer, voted after them (commit 1501602), with `tests/async_fifo_tb.sv` failing on the earlier single register.
+The RTL was frozen at commit f1d012b. It has changed since for review case N6 (each asynchronous FIFO publishes its Gray pointer as three copies, each through its own synchronizer, commit 1501602) and for revision 1.1 (commits 058a643 to 5e8c8c5).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, all modes, slow corner | no negative slack | +0.066 ns in func and capture, +1.679 ns in shift | r18 |
-| Hold, slow and fast | no negative slack | +0.012 ns worst (fast, func, shift and capture), met in every mode and corner | r18 |
-| clk_link insertion, func and capture, slow | 2.1 to 2.7 ns | 2.248 to 2.590 ns (mean 2.328), 0.148 ns above the floor and 0.110 ns below the ceiling | r18 |
-| clk_core insertion, slow | at most 2.7 ns | 2.069 to 2.504 ns | r18 |
-| Skew in each domain, slow | at most 0.6 ns | clk_link 0.341, clk_core 0.435, clk_cfg 0.077, scan_clk 0.435 ns | r18 |
-| Utilization | 51.5% to 52% | 51.83% (cells 1.264 mm2, macros 1.256 mm2) | r18 |
-| Aspect | at most 1.3:1 | 1.288:1 (core 2,501.76 x 1,942.92 um) | r18 |
-| Die area (goal of the locked limits) | 4.70 to 4.92 mm2 | 4.919 mm2 (2,512.32 x 1,958.04 um) | r18 |
-| Signal layers | Metal1 to Metal5 | nothing above Metal5 (sign-off routing check) | r18 |
-| Power grid | Metal5, TopMetal1, TopMetal2 | grid check passes, supply pins on TopMetal2 only | r18 |
-| Static IR drop | at most 3% per rail | 0.33% (3.96 mV) at 118.0 mW over the workload's sustained traffic | r18 |
+| Setup, all modes, slow corner | no negative slack | +0.190 ns in func and capture, +2.071 ns in shift | r22 |
+| Hold, slow and fast | no negative slack | +0.009 ns worst (fast, func), met in every mode and corner | r22 |
+| clk_link insertion, func and capture, slow | 2.1 to 2.7 ns | 2.260 to 2.512 ns (mean 2.333), 0.160 ns above the floor and 0.188 ns below the ceiling | r22 |
+| clk_core insertion, slow | at most 2.7 ns | 2.028 to 2.435 ns | r22 |
+| Skew in each domain, slow | at most 0.6 ns | clk_link 0.253, clk_core 0.408, clk_cfg 0.051, scan_clk 0.408 ns | r22 |
+| Utilization | 51.5% to 52% | 51.79% (cells 1.271 mm2, macros 1.256 mm2) | r22 |
+| Aspect | at most 1.3:1 | 1.283:1 (core 2,501.76 x 1,950.48 um) | r22 |
+| Die area (goal of the locked limits) | 4.70 to 4.92 mm2 | 4.919 mm2 (2,512.32 x 1,958.04 um) | r22 |
+| Signal layers | Metal1 to Metal5 | nothing above Metal5 (sign-off routing check) | r22 |
+| Power grid | Metal5, TopMetal1, TopMetal2 | grid check passes, supply pins on TopMetal2 only | r22 |
+| Static IR drop | at most 3% per rail | 0.27% (3.23 mV) on VDD at 118.0 mW over the workload's sustained traffic | r22 |
 | Zero-suppression cycles x lanes | at most 240 | 80 x 3 = 240 | bench, workload run |
-| Clock controller pulses | two per trigger, none in shift | two per trigger in clk_link and clk_core, none but scan_clk in shift | r18, make check-occ |
-| Scan shift | twelve chains | 12 chains of 237 to 1,026 flip-flops, 11,489 in all, every bit in order on the final netlist (the 126 spare flip-flops are off the chains) | r18, make check-scan |
-| DRC, LVS | no marker, every pin on its net | DRC clean on the main rules, LVS 11 of 11 | r18 |
-| Triplicated copies | copies of one bit at least 10 um apart | 1,047 groups of four kinds, nearest 10.1 um | r18, checks/floorplan.tcl |
-| Placed cells | about 32,000 (the first estimate); corrected in `doc/plan.rst` | 58,081 with the 756 spare cells, 57,325 without (the specification's locked ceiling is 64,000) | r18 |
+| Clock controller pulses | two per trigger, none in shift | two per trigger in clk_link and clk_core, none but scan_clk in shift | r22, make check-occ |
+| Scan shift | twelve chains | 12 chains of 237 to 1,031 flip-flops, 11,534 in all, every bit in order on the final netlist (the 126 spare flip-flops are off the chains) | r22, make check-scan |
+| DRC, LVS | no marker, every pin on its net | DRC clean on the main rules, LVS 11 of 11 | r22 |
+| Triplicated copies | copies of one bit at least 10 um apart | 1,062 groups of four kinds, nearest 10.3 um | r22, checks/floorplan.tcl |
+| Placed cells | about 32,000 (the first estimate); corrected in `doc/plan.rst` | 58,217 with the 756 spare cells, 57,461 without (the specification's locked ceiling is 64,000) | r22 |
 
 ## Documents
 
