@@ -15,7 +15,7 @@ Revision 1.1 (ID 0x7D0C0101) is a new layout of release 1.0 (commit 189211d, run
 
 The same function was first tried as a metal-only change of release 1.0 through the spare cells (run r20, `runs/r20_revision_1_1.rst`). None of its eight routed trials passed its stage (new branches over the Metal4 antenna ratio at small spare inputs), and the mends need flip-flops. Its patches and scripts (`eco/`, `flow/spare_timing.tcl`, `signoff/tumen_dc_eco1.toml`) stay in the tree outside the build and CI, and run at commit 26540ef (`make eco1-src`, `eco1-bench`, `eco1`, `signoff-run-eco1` there).
 
-CI (`make ci`) passed 9 of 9 steps on a clean clone of d0160ca in 932 s (four threads, beside a clean layout run). Later commits change the outline, which CI's flow steps read, and documents.
+CI (`make ci`) passed 9 of 9 steps on a clean clone of 351aabf in 751 s (eight threads, with nothing else running). Later commits change only documents.
 
 Open:
 - A metal-only patch with a spare flip-flop has not been tried.
