@@ -454,7 +454,7 @@ Register map
      - clk_core
      - RO
      - 0
-     - [15:0] packets sent
+     - [15:0] packets numbered, a packet lost from the uplink FIFOs to rst_link_n included
    * - 0x2038
      - ABSENT
      - clk_core
@@ -542,7 +542,7 @@ In both test modes the reset synchronizers are bypassed, so the tester drives ev
 Revisions
 ---------
 
-The low byte of ID is the revision of the block. Each revision made as a metal-only change of the released layout steps it, so that software can tell the parts apart.
+The low byte of ID is the revision of the block, so that software can tell the parts apart.
 
 .. list-table::
    :header-rows: 1
@@ -555,4 +555,4 @@ The low byte of ID is the revision of the block. Each revision made as a metal-o
      - first release; H2[31:29] reads 0
    * - 1.1
      - 0x7D0C0101
-     - H2[31:29] carries the uplink count of the packet, and the trailer CRC covers it; made with spare cells and new metal only
+     - new layout: H2[31:29] carries the uplink count of the packet, covered by the trailer CRC; a packet cut by a full ingest FIFO closes its event; a first header with another event number drops only its own packet; the thresholds survive rst_core_n
