@@ -294,6 +294,9 @@ include checks/sim.mk
 # asynchronous FIFO upsets, unit level
 include tests/fifo.mk
 
+# the system bench over many seeds
+include tests/seeds.mk
+
 # routing, GDS, hand-off views and sign-off
 include flow/route.mk
 

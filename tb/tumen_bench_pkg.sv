@@ -598,6 +598,11 @@ package tumen_bench_pkg;
       real request_ns;
       real ack_ns;
       expect_t expected;
+      // The expected value is taken once the port is free, so that a write queued ahead of this read on
+      // another thread is already in the model. access() takes the port without a time step in between.
+      while (lock) begin
+        @(posedge port.clk_cfg);
+      end
       expected = model.expect_read(address);
       read(address, value, err, request_ns, ack_ns);
       if (err != expected.err) begin
@@ -1040,6 +1045,8 @@ package tumen_bench_pkg;
         "errors": watchdog_ns = 400000.0;
         "capture": watchdog_ns = 150000.0;
         "reset_core": watchdog_ns = 300000.0;
+        // up to four bursts of uplink_count writes (uplink_count_burst)
+        "one_uplink", "striping": watchdog_ns = 150000.0;
         default: watchdog_ns = 80000.0;
       endcase
     endfunction
@@ -1752,11 +1759,11 @@ package tumen_bench_pkg;
       end
     endtask
 
+    // The reset point is limit_ns after the last event's start, or the moment the packet ahead of it has been
+    // checked if that comes later with the link phases and skews, so that no packet is still out when the reset
+    // meets the last event.
     task wait_packets_before(event_record record, real limit_ns);
       wait_checked(record.index - 1);
-      if ($realtime > record.start_ns + limit_ns) begin
-        fail($sformatf("bench: packet of event %0d still out at the reset point", record.index - 1));
-      end
       wait_until(record.start_ns + limit_ns);
     endtask
 
@@ -1878,6 +1885,7 @@ package tumen_bench_pkg;
       reset_traffic(4, 24, record);
       stop_background();
       wait_packets_before(record, 600.0);
+      check_counter_reads();
 
       // reset in mid-event
       access_meets_reset(ADDR_EVENT, 1, 27.0, "EVENT", reset_ns);
@@ -1925,6 +1933,7 @@ package tumen_bench_pkg;
       if (model.next_event != first.index || record.start_ns + 1600.0 > $realtime) begin
         fail("bench: the link reset does not meet the first packet alone");
       end
+      check_counter_reads();
       scoreboard_process.kill();
       scoreboard.close_packet();
       uplinks.flush(0);
@@ -1948,8 +1957,11 @@ package tumen_bench_pkg;
       reset_traffic(2, 4, record);
 
       // Reset a few words into a packet, while every ingest FIFO still holds the header. A write pointer still
-      // published after the release would hand that header out again.
+      // published after the release would hand that header out again. The background accesses stop first, so
+      // that none meets the reset.
+      stop_background();
       scoreboard.drain(20000.0);
+      check_counter_reads();
       next_slot = links.slot_after($realtime + 800.0);
       plan_clear();
       send_event(4, 1, record);
@@ -1980,6 +1992,7 @@ package tumen_bench_pkg;
       links.noise = 0;
       links.fast_command(0, 1, 1, 0);
       event_number = 0;
+      start_background();
       next_slot = links.slot_after($realtime + 800.0);
       reset_traffic(2, 4, record);
       finish_run(20000.0);
@@ -1995,6 +2008,8 @@ package tumen_bench_pkg;
       reset_traffic(4, 40, record);
       stop_background();
       wait_packets_before(record, 450.0);
+      // counters read so far are checked against their values at the reset, which clears them
+      check_counter_reads();
 
       // a threshold read waits while the event is in zero suppression, so the reset meets it in flight
       access_meets_reset(ADDR_THRESHOLD + 16'h0010, 2, 150.0, "THRESHOLD 4", reset_ns);
@@ -2030,6 +2045,7 @@ package tumen_bench_pkg;
         @(negedge port.clk_link);
       end
       wait_until(scoreboard.packet_seen_ns + 300.0);
+      check_counter_reads();
       scoreboard_process.kill();
       uplinks.flush(0);
       port.rst_core_n = 1'b0;
@@ -2060,6 +2076,7 @@ package tumen_bench_pkg;
       failures_before = failures;
       stop_background();
       scoreboard.drain(20000.0);
+      check_counter_reads();
       write_thresholds(0, THRESHOLDS - 1, 1);
       edges = tumen_macro_pkg::enabled_edges;
       for (int i = 0; i < 12; i++) begin
@@ -2175,6 +2192,7 @@ package tumen_bench_pkg;
     task short_reset(int domain, real width_ns);
       stop_background();
       scoreboard.drain(20000.0);
+      check_counter_reads();
       while (cfg.lock) begin
         @(posedge port.clk_cfg);
       end
@@ -2587,24 +2605,27 @@ package tumen_bench_pkg;
       end
     endtask
 
-    // packets back to back while the uplink count changes under them
+    // Packets back to back while the uplink count changes under them. Whether a write meets a packet's start
+    // depends on the random times, so the burst is sent again, up to four times, until one has.
     task uplink_count_burst(int events, int counts[$]);
       event_record record;
       int met;
       met = scoreboard.uplink_changes_met;
-      rewriting = 1;
-      fork
-        begin
-          for (int i = 0; i < events; i++) begin
-            plan_clear();
-            plan_random_skew(12);
-            send_event(0, 1, record);
+      for (int round = 0; round < 4 && scoreboard.uplink_changes_met == met; round++) begin
+        rewriting = 1;
+        fork
+          begin
+            for (int i = 0; i < events; i++) begin
+              plan_clear();
+              plan_random_skew(12);
+              send_event(0, 1, record);
+            end
+            wait_checked(record.index);
+            rewriting = 0;
           end
-          wait_checked(record.index);
-          rewriting = 0;
-        end
-        rewrite_uplinks(counts);
-      join
+          rewrite_uplinks(counts);
+        join
+      end
       if (scoreboard.uplink_changes_met == met) begin
         fail("bench: no packet met an uplink_count write, so H2[31:29] went unchecked at a change");
       end
@@ -2746,7 +2767,8 @@ package tumen_bench_pkg;
       send_l1a();
       send_event_numbered(11, l1a_bunch[11], record);
 
-      // strobes in one cycle
+      // strobes in one cycle, with no background access, whose ORBIT and BUNCH reads would race the strobes
+      stop_background();
       links.fast_command(0, 0, 1, 1);
       l1a_bunch[0] = model.last_bunch;
       send_event_numbered(0, l1a_bunch[0], record);
@@ -2763,6 +2785,7 @@ package tumen_bench_pkg;
       links.fast_command(1, 0, 0, 0);
       cfg.check(ADDR_ORBIT, "ORBIT after OCR");
       event_number = 2;
+      start_background();
 
       // CRC errors and broken markers
       for (int j = 0; j < LINKS / 2; j++) begin
