@@ -239,7 +239,7 @@ test-descriptors:
 # chains, the placement checks; and beside them early sign-off and the simulations. Each
 # step's output is printed whole when it ends, and a step runs its own parts one at a
 # time. A step without a result counts as failed.
-CI_STEPS := function descriptors fifo flow early floorplan damaged simulation simulation-damaged
+CI_STEPS := function descriptors fifo seeds flow early floorplan damaged simulation simulation-damaged
 CI_DIR := build/ci/steps
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
@@ -263,6 +263,7 @@ $(CI_STEPS:%=ci-run-%): ci-run-%:
 # lane order
 ci-run-descriptors: | ci-run-function
 ci-run-fifo: | ci-run-descriptors
+ci-run-seeds: | ci-run-fifo
 ci-run-early ci-run-floorplan: | ci-run-flow
 ci-run-damaged: | ci-run-floorplan
 ci-run-simulation: | ci-run-early
@@ -273,6 +274,8 @@ ci-function:
 	signoff run signoff/tumen_dc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
 ci-descriptors: test-descriptors
 ci-fifo: test-fifo test-fifo-damaged
+ci-seeds:
+	$(MAKE) --no-print-directory test-seeds SEEDS_FIRST=1 SEEDS_LAST=50
 ci-flow: flow-ci
 ci-early: $(FLOW_DIR)/7_chains.odb
 	signoff run signoff/tumen_dc.toml --early $(FLOW_DIR)/7_chains.odb --out build/ci/early -j $(THREADS)

@@ -232,5 +232,5 @@ The same change was first tried as a metal-only change of release 1.0's routed d
 
 Weaknesses of the bench found with these tests:
 
-- The reset_core run fails on seeds 21, 23 and 24 on both RTL versions, on a packet still coming out at the reset point and a counter read above its final value. The listed seed 4 passes. The cause has not been traced.
+- Sign-off runs each test with its listed seed only. ``make test-seeds`` runs every test over a range of seeds on the RTL: seeds 1 to 1,000, 12,000 runs, all pass (run r23). The runs on the synthesized and final netlists use the listed seeds only. The failures that other seeds showed before (reset_core on seeds 21, 23 and 24 among them) were the bench's own timing and bookkeeping, each traced in the r23 record.
 - The macro model checks setup only. The Liberty hold of A_ADDR reaches 0.85 ns and of A_DIN and A_BM about 1.05 ns, which only static timing covers.

@@ -41,7 +41,7 @@ The kit characterizes the SRAM macros at -55 C for the fast corner, while the st
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views/`` from the final database ``build/flow/final/tumen_dc.odb``. Every corner and every mode is written in an OpenROAD session of its own, because one session with several corners would give every view the slow corner's clock-to-output, and an SDC can't be unloaded.
+``make views`` writes the views into ``build/flow/views/`` from the final database ``build/flow/final/tumen_dc.odb``. Every corner and every mode is written in an OpenROAD session of its own, because one session with several corners would give every view the slow corner's clock-to-output, and an SDC can't be unloaded. In run r23 the first point of the up_data[0] clock-to-output table reads 3.154 ns in the slow view, 2.009 ns in the typical and 1.356 ns in the fast.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. ``signoff.csv`` holds the figures of r22 (revision 1.1) as ``signoff run --record`` wrote them, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` (with ``QT_QPA_PLATFORM=offscreen``) draws the final database of r22, and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
+One row per run that reached a stage. ``signoff.csv`` holds the figures of r22 (revision 1.1) as ``signoff run --record`` wrote them, which r23's record repeats byte for byte, for the sign-off's record check. ``images/routed.png`` is generated: ``flow/picture.tcl`` (with ``QT_QPA_PLATFORM=offscreen``) draws the final database of r22 (r23's draws an identical file), and ``convert -resize 900x -strip -colors 128`` (ImageMagick) scales it. Slack is the worst at the slow corner for setup and at the fast corner for hold, in ns, over every clock of functional mode. Overflow is the global router's. Area is the standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +213,12 @@ One row per run that reached a stage. ``signoff.csv`` holds the figures of r22 (
      - 0 router markers, DRC clean (main rules), LVS clean
      - 1.271
      - r22_revision_1_1.rst
+   * - r23
+     - revision 1.1 with the bench mended for other seeds: clean checkout of f5f5224 to GDS, sign-off and own checks in one invocation (6,184 s); SIGNOFF PASS and every own check passing, the record equal to r22's; the bench over seeds 1 to 1,000 on the RTL
+     - +0.190
+     - 0
+     - +0.009
+     - 0
+     - 0 router markers, DRC clean (main rules), LVS clean
+     - 1.271
+     - r23_bench_seeds.rst

@@ -6,7 +6,7 @@ Tumen-DC is the event data concentrator core of a calorimeter front-end readout 
 
 ## Status
 
-**Revision 1.1 is signed off at commit 7482375, run r22** (`runs/r22_revision_1_1.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of that commit with an empty build folder and an empty HOME, in one invocation from synthesis to the last own check (6,192 s). **`signoff run` gave SIGNOFF PASS** (29 checks, the lock among them) in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, and density is not checked) and LVS clean. Every own check passed on the same database in the same invocation: the floorplan check (utilization 51.79%, every triplicated group at least 10 um apart, every spare cluster) and its twins below and above the utilization bounds, insertion delay and skew for each domain, mode and corner, scan shift on the final netlist, four-state, clock-controller pulses, and the stand-alone reads of the hand-off SDCs with their failing copy. `signoff/pending` is empty. `signoff run signoff/tumen_dc.toml --release` on r22's database, from the project's root at commit e6ad4f1, also gave SIGNOFF PASS (30 checks, the lock and the record among them, nothing open). The figures below, `runs/signoff.csv`, `runs/images/routed.png`, the hand-off views and the clock table of `doc/integration.rst` come from r22.
+**Revision 1.1 is signed off at commit f5f5224, run r23** (`runs/r23_bench_seeds.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of that commit with an empty build folder and an empty HOME, in one invocation from synthesis to the last own check (6,184 s). **`signoff run` gave SIGNOFF PASS** (29 checks, the lock among them) in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, and density is not checked) and LVS clean. Every own check passed on the same database in the same invocation: the floorplan check (utilization 51.79%, every triplicated group at least 10 um apart, every spare cluster) and its twins below and above the utilization bounds, insertion delay and skew for each domain, mode and corner, scan shift on the final netlist, four-state, clock-controller pulses, and the stand-alone reads of the hand-off SDCs with their failing copy. `signoff/pending` is empty. r23 differs from run r22 (commit 7482375, `runs/r22_revision_1_1.rst`) only in the testbench, whose timing races on seeds other than the listed ones are mended; r23's `--record` wrote a `runs/signoff.csv` equal to r22's byte for byte. The figures below, `runs/signoff.csv`, the hand-off views and the clock table of `doc/integration.rst` come from r22 and are equal in r23 where r23 measured them (its record and its own checks); `runs/images/routed.png`, drawn from r23's database, is identical to r22's.
 
 Revision 1.1 (ID 0x7D0C0101) is a new layout of release 1.0 (commit 189211d, run r18, `runs/r18_release_1_0.rst`) with:
 - the packet's uplink count in H2[31:29], covered by the trailer CRC;
@@ -20,7 +20,8 @@ CI (`make ci`) passed 9 of 9 steps on a clean clone of 351aabf in 751 s (eight t
 Open:
 - A metal-only patch with a spare flip-flop has not been tried.
 - DRC's extra rules and density are not run at this size, and the SRAMs are seen through their abstract only (`doc/integration.rst`, Not run or estimated).
-- The two survivors of sign-off's mutant draw (mutant 95 in a FIFO's read-side hold, mutant 8 a synchronizer copy without reset), which no port of the RTL can show (argued in full in `doc/design_review.rst`), and the other weaknesses listed there, among them three seeds of the reset_core run that fail on both RTL versions.
+- The two survivors of sign-off's mutant draw (mutant 95 in a FIFO's read-side hold, mutant 8 a synchronizer copy without reset), which no port of the RTL can show (argued in full in `doc/design_review.rst`), and the other weaknesses listed there.
+- The bench's runs on the synthesized and final netlists use the listed seeds only; other seeds run on the RTL (`make test-seeds`).
 - Hold at the fast corner is met by +0.009 ns only (r22).
 
 Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.8% of lines and 96.7% of branches, 29 of 30 judged mutants caught over all modules and 19 of 20 in control logic); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; every triplicated group at least 10 um apart; the spare clusters; the own simulations and the hand-off views (all on r22); a metal-only change through the spares on release 1.0 (r19).
@@ -61,13 +62,14 @@ The tools are the ones installed on the project's machines: Yosys (with `read_sl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the descriptor and FIFO upset benches (the FIFO bench also on a twin without the vote, where it must fail), the flow through global placement and stitching with its checks, `signoff run --early` on the stitched database, the spare stage and detailed placement, the floorplan and scan check (also on a damaged copy and on copies below and above the utilization bounds, where it must fail), and the four-state, clock-controller and scan shift simulations (each also on a damaged input); the steps run in three lanes side by side, each step's output printed whole with its time, and the last line counts the steps passed and failed |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the descriptor and FIFO upset benches (the FIFO bench also on a twin without the vote, where it must fail), the system bench over seeds 1 to 50 (`make test-seeds`), the flow through global placement and stitching with its checks, `signoff run --early` on the stitched database, the spare stage and detailed placement, the floorplan and scan check (also on a damaged copy and on copies below and above the utilization bounds, where it must fail), and the four-state, clock-controller and scan shift simulations (each also on a damaged input); the steps run in three lanes side by side, each step's output printed whole with its time, and the last line counts the steps passed and failed |
 | `make place` | synthesis, floorplan, macros, pins, scan, power grid, placement, chains, spare cells, detailed placement, reports |
 | `make cts clocks` | clock tree with repair, and the insertion and skew report |
 | `make route gds views` | routing, the ECO on the routed database (two rounds, a last-fixes stage and shift-mode hold), fill, GDS and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, a stand-alone SDC for each mode) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` beside the project's own checks on the final database: floorplan and utilization (with its twins below and above the bounds), insertion delay and skew, four-state, clock-controller pulses, scan shift on the final netlist, and the hand-off SDCs read alone in `sta` (with a copy that still sources the sign-off helper, which must fail) |
 | `make check-scan`, `check-occ`, `check-four-state` | the own simulations alone, and with `-damaged` their failing twins |
 | `make test-fifo`, `test-fifo-damaged` | the FIFO unit bench with single upsets, and its twin that must fail |
+| `make test-seeds` | every test of the system bench over the seeds `SEEDS_FIRST` to `SEEDS_LAST` (default 1 to 100) on the RTL, built by Verilator with behavioural models of the two library cells that the RTL instantiates (`tests/cases/rtl_cells.sv`); fails on any failing run |
 | `make signoff-run`, `checks-final` | each half of `make signoff` alone |
 | `make check-handoff`, `check-handoff-damaged` | the hand-off SDCs read alone, and the copy that must fail |
 | `make spare-eco`, `spare-eco-signoff` | a metal-only change through the spare cells on the final database (`flow/spare_eco.tcl`, the patch in `SPARE_ECO_PATCH`, by default the trial in `tests/cases/spare_eco_patch.tcl`), into `build/spare_eco`; then its GDS and `signoff run` on it |
@@ -75,4 +77,4 @@ The tools are the ones installed on the project's machines: Yosys (with `read_sl
 
 `THREADS` (default 8) pins the thread count of every tool run. `build/` holds every output and is not committed. `FLOW_DIR` selects the build folder of the flow, and `signoff run ... -D flow=FOLDER` judges it.
 
-The project's own scripts cover only what `signoff` does not measure: the scan shift simulation, the four-state simulation, the clock-controller pulse simulation, insertion delay and skew for each domain, mode and corner (`checks/clocks.tcl`), and utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers, the 10 um spacing of triplicated copies and the spare clusters (`checks/floorplan.tcl`). Each is seen to fail on a damaged input. `checks/handoff_read.tcl` reads each hand-off SDC alone with the hand-off netlist, SPEF and the kit's Liberty, which sign-off does not do, and `tests/` holds the unit benches of the descriptor queue and the FIFO.
+The project's own scripts cover only what `signoff` does not measure: the scan shift simulation, the four-state simulation, the clock-controller pulse simulation, insertion delay and skew for each domain, mode and corner (`checks/clocks.tcl`), and utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers, the 10 um spacing of triplicated copies and the spare clusters (`checks/floorplan.tcl`). Each is seen to fail on a damaged input. `checks/handoff_read.tcl` reads each hand-off SDC alone with the hand-off netlist, SPEF and the kit's Liberty, which sign-off does not do, and `tests/` holds the unit benches of the descriptor queue and the FIFO and the seed range of the system bench (`tests/seeds.mk`).
