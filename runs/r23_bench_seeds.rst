@@ -39,6 +39,11 @@ The ``runs/signoff.csv`` that this run's ``--record`` wrote equals r22's byte fo
   synth 92 s   global_place 255 s   detail_place 191 s   cts 183 s   global_route 142 s
   detail_route 1734 s   eco 1645 s   eco_final 373 s   eco_shift 374 s   views 179 s
 
+Release run
+-----------
+
+From the project's root at commit 0fe0268, which differs from f5f5224 only in documents, run records and the CI step list, ``signoff run signoff/tumen_dc.toml --release -D flow=<r23's build>/flow`` judged r23's database against the committed ``runs/signoff.csv``: SIGNOFF PASS, 30 checks passed (the lock and the record, 21 of 21 items, among them); not applicable: frozen, rebuilt, levels, faults.
+
 Bench over other seeds
 ----------------------
 

@@ -6,7 +6,7 @@ Tumen-DC is the event data concentrator core of a calorimeter front-end readout 
 
 ## Status
 
-**Revision 1.1 is signed off at commit f5f5224, run r23** (`runs/r23_bench_seeds.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of that commit with an empty build folder and an empty HOME, in one invocation from synthesis to the last own check (6,184 s). **`signoff run` gave SIGNOFF PASS** (29 checks, the lock among them) in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, and density is not checked) and LVS clean. Every own check passed on the same database in the same invocation: the floorplan check (utilization 51.79%, every triplicated group at least 10 um apart, every spare cluster) and its twins below and above the utilization bounds, insertion delay and skew for each domain, mode and corner, scan shift on the final netlist, four-state, clock-controller pulses, and the stand-alone reads of the hand-off SDCs with their failing copy. `signoff/pending` is empty. r23 differs from run r22 (commit 7482375, `runs/r22_revision_1_1.rst`) only in the testbench, whose timing races on seeds other than the listed ones are mended; r23's `--record` wrote a `runs/signoff.csv` equal to r22's byte for byte. The figures below, `runs/signoff.csv`, the hand-off views and the clock table of `doc/integration.rst` come from r22 and are equal in r23 where r23 measured them (its record and its own checks); `runs/images/routed.png`, drawn from r23's database, is identical to r22's.
+**Revision 1.1 is signed off at commit f5f5224, run r23** (`runs/r23_bench_seeds.rst`): `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of that commit with an empty build folder and an empty HOME, in one invocation from synthesis to the last own check (6,184 s). **`signoff run` gave SIGNOFF PASS** (29 checks, the lock among them) in all three modes at both corners, with DRC (the kit's main rules; its extra rules are left out above 10,000 cells, and density is not checked) and LVS clean. Every own check passed on the same database in the same invocation: the floorplan check (utilization 51.79%, every triplicated group at least 10 um apart, every spare cluster) and its twins below and above the utilization bounds, insertion delay and skew for each domain, mode and corner, scan shift on the final netlist, four-state, clock-controller pulses, and the stand-alone reads of the hand-off SDCs with their failing copy. `signoff/pending` is empty. `signoff run signoff/tumen_dc.toml --release` on r23's database, from the project's root at commit 0fe0268, also gave SIGNOFF PASS (30 checks, the lock and the record among them, nothing open). r23 differs from run r22 (commit 7482375, `runs/r22_revision_1_1.rst`) only in the testbench, whose timing races on seeds other than the listed ones are mended; r23's `--record` wrote a `runs/signoff.csv` equal to r22's byte for byte. The figures below, `runs/signoff.csv`, the hand-off views and the clock table of `doc/integration.rst` come from r22 and are equal in r23 where r23 measured them (its record and its own checks); `runs/images/routed.png`, drawn from r23's database, is identical to r22's.
 
 Revision 1.1 (ID 0x7D0C0101) is a new layout of release 1.0 (commit 189211d, run r18, `runs/r18_release_1_0.rst`) with:
 - the packet's uplink count in H2[31:29], covered by the trailer CRC;
@@ -15,7 +15,7 @@ Revision 1.1 (ID 0x7D0C0101) is a new layout of release 1.0 (commit 189211d, run
 
 The same function was first tried as a metal-only change of release 1.0 through the spare cells (run r20, `runs/r20_revision_1_1.rst`). None of its eight routed trials passed its stage (new branches over the Metal4 antenna ratio at small spare inputs), and the mends need flip-flops. Its patches and scripts (`eco/`, `flow/spare_timing.tcl`, `signoff/tumen_dc_eco1.toml`) stay in the tree outside the build and CI, and run at commit 26540ef (`make eco1-src`, `eco1-bench`, `eco1`, `signoff-run-eco1` there).
 
-CI (`make ci`) passed 9 of 9 steps on a clean clone of 351aabf in 751 s (eight threads, with nothing else running). Later commits change only documents.
+CI (`make ci`) passed 10 of 10 steps on a clean clone of 0fe0268 in 871 s (four threads, beside the release run below). Later commits change only documents.
 
 Open:
 - A metal-only patch with a spare flip-flop has not been tried.
