@@ -24,7 +24,7 @@ Open:
 - The bench's runs on the synthesized and final netlists use the listed seeds only; other seeds run on the RTL (`make test-seeds`).
 - Hold at the fast corner is met by +0.009 ns only (r22).
 
-Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.8% of lines and 96.7% of branches, 29 of 30 judged mutants caught over all modules and 19 of 20 in control logic); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; every triplicated group at least 10 um apart; the spare clusters; the own simulations and the hand-off views (all on r22); a metal-only change through the spares on release 1.0 (r19).
+Closed: the specification, RTL, reference model and testbench (twelve runs, all passing on RTL and on the synthesized and final netlists, coverage 97.8% of lines and 96.7% of branches, 29 of 30 judged mutants caught over all modules and 19 of 20 in control logic, in r23 as in r22; the twelve tests over seeds 1 to 1,000 on the RTL with `make test-seeds`); the FIFO unit bench with single upsets (`make test-fifo`); setup and hold in every mode and corner; slew, capacitance and fanout; the clock insertion windows and skew; the grid, IR drop, routing, antennas, DRC and LVS; the RTL-to-layout register match; the die area goal; every triplicated group at least 10 um apart; the spare clusters; the own simulations and the hand-off views (all on r22, and again on r23); a metal-only change through the spares on release 1.0 (r19).
 
 The RTL was frozen at commit f1d012b. It has changed since for review case N6 (each asynchronous FIFO publishes its Gray pointer as three copies, each through its own synchronizer, commit 1501602) and for revision 1.1 (commits 058a643 to 5e8c8c5).
 
